@@ -1,0 +1,319 @@
+==========================================
+Top Level: Ingress, Egress and Registers
+==========================================
+
+The top holds the encoder slices and the logic around them. The ingress
+dealer takes tiles from the copy engine and deals them whole to the slices
+over a registered broadcast bus. A tree of two-input merge nodes collects the
+encoded blocks, and the egress output returns them on the 128-bit egress
+port. The control registers sit behind an AXI4-Lite slave on ``ctrl_clk``,
+and the event counters count on ``core_clk``. What is seen at the ports is
+specified in the interface datasheet. This section gives the structure
+behind it.
+
+1. Units
+========
+
+The units of the top are listed below. Every unit runs on ``core_clk``
+except ``control_regs``.
+
+================== ============================================================
+Unit               Function
+================== ============================================================
+ingress_dealer     Ingress port registers, tile dealing, tile credits, control
+                   shadows, ingress events
+ingress_stage      One register stage of the broadcast bus and of the credits
+                   returned by its slices
+egress_merge       Two-input merge node with per-block grants and credits
+egress_output      Block assembly, egress port registers, egress events
+control_regs       AXI4-Lite slave and register file
+event_counters     Tile and block counters, PENDING, LAST_EARLY and
+                   LAST_MISSING
+================== ============================================================
+
+2. Clocks and Control Transfer
+==============================
+
+``ctrl_clk`` is ``core_clk`` divided by two and rises with every second
+``core_clk`` edge, so every path between the two domains is an ordinary
+synchronous path. The tightest case of each direction is one ``core_clk``
+period, from a core edge to the next control edge or from a control edge to
+the next core edge. No path crosses through a synchronizer.
+
+The paths between the domains are the following.
+
+================= ================= ===== ========================================
+From              To                Bits  Purpose
+================= ================= ===== ========================================
+CONTROL register  dealer shadows    2     ENABLE and FORMAT into the core
+error_clear       event_counters    2     Write-one-to-clear of the core flags
+event_counters    read data         67    Counters, PENDING and core flags
+================= ================= ===== ========================================
+
+CONTROL reaches the core through two shadow flops in the dealer that load
+every core cycle. The dealer samples the FORMAT shadow with the first beat
+of a tile and the ENABLE shadow when it works out ``ingress_ready`` before a
+first beat, which gives the rules of the datasheet (FORMAT from E + 2 and
+ENABLE from E + 3 for a write executed at edge E).
+
+The clear of a core flag comes from a control register that stays high for
+one control period, so the core sees it at two edges. ``event_counters``
+keeps a delayed copy and applies the clear at the first of the two edges only.
+An error at the second edge therefore stays set.
+
+Counters are read straight from their core flops into the read data
+register. All bits are taken at one edge, so a read never mixes two counts.
+A port event is registered once in the unit that sees it and counted at the
+next edge, so a read executed at edge E includes the events up to E - 2.
+
+3. Ingress
+==========
+
+3.1 Dealing
+-----------
+
+The dealer's port registers are the root of the broadcast bus. An accepted
+beat loads the 128-bit data register and a one-hot valid for the slice that
+owns the tile. The tile tag and format registers load only with the first
+beat, so they stay constant for the tile. ``bus_last`` comes from the
+dealer's own beat count, and ``ingress_last`` is only compared with it.
+
+The dealer keeps a beat count (0 to 255) and a slice pointer that advances
+after the 256th beat and wraps at ``SLICE_COUNT``. Each slice has a credit
+count, 2 after reset. The first beat of a tile takes one credit of its slice,
+and a ``tile_credit`` pulse returns one.
+
+3.2 Ready
+---------
+
+``ingress_ready`` is a register. The next value is prepared for both
+outcomes of the current cycle, and the late ``ingress_valid`` only chooses
+between them, as below.
+
+============================== ===============================================
+Case                           Next ingress_ready
+============================== ===============================================
+Beat taken, not the 256th      1
+Beat taken, the 256th          Next slice holds a credit (or receives one
+                               this cycle) and the ENABLE shadow is 1
+No beat, inside a tile         1
+No beat, before a first beat   Current slice holds or receives a credit and
+                               the ENABLE shadow is 1
+============================== ===============================================
+
+A tile therefore never stalls once it has started, and a tile whose slice
+has a free buffer follows the previous tile without a gap.
+
+3.3 Broadcast bus
+-----------------
+
+The bus is one data path (128 data bits, tag, last and format) with one
+valid per slice. It has no ready, because the dealer sends a tile only
+against a credit. Three stages are used for eight slices, placed where the
+bus leaves the band for a column.
+
+============== ================================= ========== ===================
+Stage          Place                             Slices     Beat at the slice
+                                                            input register
+============== ================================= ========== ===================
+u_ingress_west Band, west end                    0 to 2     Edge T + 2
+u_ingress_east Band, at the channel between      3 to 5     Edge T + 2
+               columns 1 and 2
+u_ingress_far  Band, at the channel between      6 and 7    Edge T + 3
+               columns 2 and 3
+============== ================================= ========== ===================
+
+T is the edge at which the beat is accepted at the ingress port. The far
+column needs two stages after the dealer. A single stage at the middle
+channel would drive three slices in its own channel, a branch of about
+120 um along the band and about 150 um down the next channel, which makes
+five slice loads on two channels. With ``u_ingress_far`` each stage drives
+the slices of one channel and at most one further stage, and no register
+drives more than about 350 um of bus, the reach from the band to the north
+end of the upper slice's ingress pins in columns 1 and 2. These lengths come
+from the planned outline and are estimates until the first floorplan. Each
+stage also registers the credits of its slices on their way back, and it
+loads its data only for beats dealt to its own slices. For
+``SLICE_COUNT`` 6 the far stage is not built.
+
+4. Egress
+=========
+
+4.1 Merge node
+--------------
+
+A node has two input buffers and one output register. An entry holds one
+block as two 64-bit halves and the block's header (tag, level, index). The
+sender owns one credit per entry, so a beat always finds its entry free. A
+first beat writes the low half and the header, and the next beat from that
+input writes the high half.
+
+The node grants whole blocks. With an output credit available, it sends the
+first beat of the input whose head entry holds a low half, choosing the
+input that did not win the previous grant when both are ready. The grant is
+then held until the second beat of that block has left, however late it
+arrives, so beats of two blocks never interleave. When the second beat
+leaves, the entry is freed and a credit returns to that input's sender in
+the next cycle.
+
+4.2 Buffer sizes
+----------------
+
+The credit loop between two nodes is three cycles: the receiver registers
+the credit, the sender uses it at once to load its output register, and the
+receiver writes the beat into its entry in the following cycle. A block
+needs two beats, so two entries keep a link at one beat per cycle. The slice
+links have four entries each, because a slice starts with four block
+credits. ``egress_output`` returns its credit when a block moves into the
+port register, and two entries keep it at one block per two cycles.
+
+The sizes are given below.
+
+=========================== ========== ==================== ==================
+Link                        Entries    Credits at reset     Rate
+=========================== ========== ==================== ==================
+Slice to leaf node          4          4 (in the slice)     1 beat per cycle
+Node to node                2          2                    1 beat per cycle
+Last node to egress_output  2          2                    1 block per 2
+                                                            cycles
+=========================== ========== ==================== ==================
+
+4.3 Tree
+--------
+
+Sources 0 to ``SLICE_COUNT - 1`` are the slices in the leaf order
+0, 1, 2, 5, 3, 4, 6, 7 (cut at ``SLICE_COUNT``). Node j merges sources 2j and
+2j + 1 into source ``SLICE_COUNT + j``, and the last node,
+``SLICE_COUNT - 2``, feeds ``egress_output``. The tree has ``SLICE_COUNT - 1``
+nodes. The inputs of each node are listed below.
+
+========== ==================== ==================== ====================
+Node       SLICE_COUNT 8        SLICE_COUNT 7        SLICE_COUNT 6
+========== ==================== ==================== ====================
+0          slices 0, 1          slices 0, 1          slices 0, 1
+1          slices 2, 5          slices 2, 5          slices 2, 5
+2          slices 3, 4          slices 3, 4          slices 3, 4
+3          slices 6, 7          slice 6, node 0      nodes 0, 1
+4          nodes 0, 1           nodes 1, 2           nodes 2, 3 (last)
+5          nodes 2, 3           nodes 3, 4 (last)
+6          nodes 4, 5 (last)
+========== ==================== ==================== ====================
+
+Leaf nodes sit beside their two slices' egress pins, the upper nodes in the
+band, and the last node at the band's west end, so one 64-bit link runs down
+the west column to ``egress_output`` at the south-west corner.
+
+Each level of the tree adds two cycles. A block whose first beat leaves
+slice 0 reaches the egress port nine cycles later with an idle tree and
+``egress_ready`` high. Round robin at every node gives each input at least
+half of its node's output, so a slice at depth d gets at least 2^-d of the
+egress rate under back-pressure.
+
+4.4 Egress output
+-----------------
+
+``egress_output`` assembles the two beats in one of two entries. A complete
+entry moves into the port register when the register is empty or being
+read in the same cycle, and that move returns the credit. ``egress_valid``
+is the port register's valid flag gated by the synchronized core reset.
+The data, level, block and tag outputs come straight from the port
+register, which holds its value until the transfer.
+
+5. Control Registers
+====================
+
+The slave keeps one holding register each for the write address, the write
+data and the read address. Each ready output is the inverted full flag of
+its holding register, gated by the synchronized control reset, so it never
+depends on a valid. A write executes when both halves are held and no write
+response waits, and a read executes when its address is held and no read
+response waits. Only address bits [11:2] and strobe bit 0 are kept, because
+every defined field lies in byte 0.
+
+At one edge a read takes the register values from before that edge, so a
+read executed together with a write to the same register returns the old
+value. AXI_ERROR is set by every SLVERR response, and a SLVERR at the edge
+of its own clear keeps it set.
+
+6. Event Counters
+=================
+
+TILES_IN, TILES_OUT and BLOCKS_OUT count registered event pulses, each
+behind its own clock gate. A counter is kept as two 16-bit halves. The flag
+that carries into the upper half is computed one event ahead, so both halves
+change at the same edge and the carry chain is only 16 bits long. PENDING is
+the difference between a 16-bit count of blocks due (87 for each first beat)
+and the low half of BLOCKS_OUT, and BUSY is PENDING not equal to 0.
+
+7. Resets
+=========
+
+Each reset port passes through ``reset_synchronizer``. The core reset then
+passes one register per slice, placed beside the slice, and one register
+inside the slice. The top's core logic is therefore reset two edges before
+the slice units, and it is released two edges before them.
+
+For a core reset first sampled low at edge P and held for N samples, the top
+is in reset at edges P + 2 to P + N + 1 and the slice units at P + 4 to
+P + N + 3. A slice acts for the last time at edge P + 3, and what it sends
+then reaches a top register at P + 4. With N at least 3 the top is still in
+reset at that edge and discards it. This holds because the slice resets its
+own output valid and credit registers. On release the top sends a slice
+nothing before the slice's units run, because the first beat after the
+reset reaches a slice input register at edge Q + 5 at the earliest.
+
+The control domain needs one reset cycle. All of its registers reset at
+one edge, and the core keeps no state that depends on the control slave.
+
+8. Scan and Clock Gates
+=======================
+
+``scan_enable`` drives the test enable of every clock gate and goes to every
+slice. ``test_mode`` reaches only the two reset synchronizers. The top's own
+four chains use the highest four bits of ``scan_in`` and ``scan_out``, and
+``scan_out`` is tied to 0 in the RTL until the flow stitches the chains.
+
+The gated register groups are listed below.
+
+================== ==================================================== =======
+Unit               Register group                                       Gates
+================== ==================================================== =======
+ingress_dealer     Bus data and last                                    1
+ingress_stage      Bus data, last, tag and format                       1
+egress_merge       Each entry half, output register                     2n + 1
+egress_output      Each entry half, port register                       5
+control_regs       Read data and response                               1
+event_counters     Each counter                                         3
+================== ==================================================== =======
+
+Here n is the total number of entries of the node (8 for a leaf node, 4 for
+an upper node). With eight slices the top has 108 clock gates.
+
+9. Unit Results
+===============
+
+Each unit was synthesized alone with Yosys for ASAP7 (RVT and LVT, slow
+corner) and timed in OpenSTA at 943 ps without wires, with inputs arriving
+at the clock edge. That synthesis does not buffer high-fanout nets, so the
+same netlists were also timed after OpenROAD ``repair_design`` with a
+fanout limit of 12. The results are below.
+
+=============================== ======= ============== ====================
+Unit                            Cells   Arrival (ps)   Arrival after fanout
+                                                       repair (ps)
+=============================== ======= ============== ====================
+ingress_dealer (8 slices)       559     489            417
+ingress_stage (3 slices)        312     87             40
+egress_merge, leaf (4 and 4)    2,557   1,416          532
+egress_merge, upper (2 and 2)   1,715   1,540          436
+egress_output                   971     1,793          265
+control_regs                    292     346            355
+event_counters                  643     500            644
+=============================== ======= ============== ====================
+
+The merge node and egress output exceed 650 ps only through the select of
+their 153-bit entry multiplexers, which drives about 156 loads without a
+buffer. The top's own logic for eight slices maps to 18,618 cells, of which
+8,857 are flops and 108 clock gates. The merge tree holds about 7,500 of the
+flops, 4,900 of them in the leaf buffers that the slices' four block credits
+require. For six slices the top maps to 14,029 cells.

@@ -1,0 +1,159 @@
+// ============================================================================
+// egress_output.sv  Block assembly and egress port registers
+// ============================================================================
+
+module egress_output #(
+  parameter int DEPTH = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_enable,
+
+  input  logic         in_valid,
+  input  logic [63:0]  in_data,
+  input  logic         in_first,
+  input  logic [24:0]  in_header,
+  output logic         in_credit,
+
+  output logic         egress_valid,
+  input  logic         egress_ready,
+  output logic [127:0] egress_data,
+  output logic [2:0]   egress_level,
+  output logic [5:0]   egress_block,
+  output logic [15:0]  egress_tag,
+
+  output logic         block_delivered,
+  output logic         tile_delivered
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [DEPTH-1:0][63:0]  low_data;
+  logic [DEPTH-1:0][63:0]  high_data;
+  logic [DEPTH-1:0][24:0]  header;
+  logic [DEPTH-1:0]        low_valid;
+  logic [DEPTH-1:0]        high_valid;
+  logic [DEPTH-1:0]        write_low;
+  logic [DEPTH-1:0]        write_high;
+  logic [DEPTH-1:0]        free_entry;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+
+  logic [24:0]             head_header;
+  logic                    port_valid;
+  logic                    transfer;
+  logic                    load;
+  logic                    port_clk;
+
+  // ==========================================================================
+  // Block assembly
+  // ==========================================================================
+
+  for (genvar k = 0; k < DEPTH; k++) begin : gen_entry
+    logic low_clk;
+    logic high_clk;
+
+    assign write_low[k]  = in_valid && in_first && write_pointer == POINTER_BITS'(k);
+    assign write_high[k] = in_valid && !in_first && write_pointer == POINTER_BITS'(k);
+    assign free_entry[k] = load && read_pointer == POINTER_BITS'(k);
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (write_low[k]),
+      .scan_enable (scan_enable),
+      .gated_clk   (low_clk)
+    );
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (write_high[k]),
+      .scan_enable (scan_enable),
+      .gated_clk   (high_clk)
+    );
+
+    logic [63:0] low_entry;
+    logic [63:0] high_entry;
+    logic [24:0] header_entry;
+
+    always_ff @(posedge low_clk) begin
+      low_entry    <= in_data;
+      header_entry <= in_header;
+    end
+
+    always_ff @(posedge high_clk)
+      high_entry <= in_data;
+
+    assign low_data[k]  = low_entry;
+    assign high_data[k] = high_entry;
+    assign header[k]    = header_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_valid     <= '0;
+      high_valid    <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      in_credit     <= 1'b0;
+    end else begin
+      low_valid  <= (low_valid & ~free_entry) | write_low;
+      high_valid <= (high_valid & ~free_entry) | write_high;
+      in_credit  <= load;
+      if (|write_high)
+        write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
+      if (load)
+        read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Egress port registers
+  // ==========================================================================
+
+  // The credit goes back as soon as a block moves into the port register,
+  // so the buffer covers only the trip to the last merge node and back.
+  assign transfer = port_valid && egress_ready;
+  assign load     = low_valid[read_pointer] && high_valid[read_pointer] && (!port_valid || egress_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      port_valid <= 1'b0;
+    else if (load)
+      port_valid <= 1'b1;
+    else if (transfer)
+      port_valid <= 1'b0;
+  end
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (load),
+    .scan_enable (scan_enable),
+    .gated_clk   (port_clk)
+  );
+
+  assign head_header = header[read_pointer];
+
+  always_ff @(posedge port_clk) begin
+    egress_data  <= {high_data[read_pointer], low_data[read_pointer]};
+    egress_tag   <= head_header[24:9];
+    egress_level <= head_header[8:6];
+    egress_block <= head_header[5:0];
+  end
+
+  assign egress_valid = port_valid & rst_n;
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_delivered <= 1'b0;
+      tile_delivered  <= 1'b0;
+    end else begin
+      block_delivered <= transfer;
+      tile_delivered  <= transfer && egress_level == 3'd5;
+    end
+  end
+
+endmodule
