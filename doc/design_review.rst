@@ -1,0 +1,139 @@
+.. ============================================================================
+.. design_review.rst  Findings of the plan reviews and their cover
+.. ============================================================================
+
+=====================
+Design review results
+=====================
+
+1 Scope
+=======
+
+The plan was reviewed twice against the requirements by engineers who took no
+part in it. Each finding below was shown with a concrete failing case. The
+plan was then changed, and no requirement was eased. The last column names the
+test or run that covers the finding and its state at the commit that carries
+this file.
+
+2 Findings
+==========
+
+The findings of both reviews are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - ``ctrl_clk`` made by a divider inside the block had a phase that
+       depended on reset release. An AXI4-Lite master one core period out of
+       phase left 15 ps inside the block.
+     - ``ctrl_clk`` is an input port from the clock controller, rising with
+       every second ``core_clk`` edge. Both trees are balanced, and the two
+       clocks are declared related.
+     - Testbench drives both clocks in phase (all runs). Sign-off timing and
+       crossings in ``func`` are not run yet.
+   * - R2
+     - serious
+     - After the third solve a block left with endpoints of that solve but
+       indices chosen against the previous endpoints.
+     - ``index_select`` chooses the final indices against the final
+       endpoints after the loop. The BC1 swap follows it.
+     - Testbench run ``degenerate`` holds a block whose third solve moves an
+       endpoint, compared bit-exactly with the model.
+   * - R3
+     - serious
+     - Level 4 read with clamped addressing weights its texels 1:3:3:9.
+     - Level 4 is read with wrap addressing, every texel four times.
+       Level 5 is read sixteen times.
+     - Testbench run ``degenerate`` holds a tile with four distinct level-4
+       texels.
+   * - R4
+     - serious
+     - One window across all slices read 2,197 cycles for a slice that needs
+       2,400.
+     - The figure is the largest per-slice mean interval between tile
+       completions, first tile left out, at least four tiles per slice.
+     - Testbench run ``workload`` prints the figure. A run with a slowed
+       egress is recorded in the run table.
+   * - R5
+     - serious
+     - Counters on ``ctrl_clk`` missed one-cycle core events.
+     - Counters and sticky flags live on ``core_clk`` and are read from the
+       control domain. A core reset clears them.
+     - Testbench run ``backpressure`` compares the counters with the blocks
+       sent.
+   * - R6
+     - serious
+     - A registered ready stayed high through the edge after a reset was
+       asserted, and a beat was taken and dropped.
+     - Reset assertion and release are both synchronized, so every port
+       handshake changes only at a clock edge and is forced low by the
+       synchronized reset (see R14).
+     - Testbench runs ``reset_core``, ``reset_ctrl`` and ``reset_both``.
+   * - R7
+     - serious
+     - Registered valid and ready across a boundary formed a two-cycle loop
+       that lost a block when the merge tree was full.
+     - Every link across a slice boundary or a top pipeline stage is
+       credit-based with round-trip buffers.
+     - Testbench run ``backpressure`` checks every block once.
+   * - R8
+     - serious
+     - 10 um channels carried about 480 nets against 481 tracks.
+     - 12 um channels, last merge node in the band, 64-bit slice egress in
+       two beats.
+     - Top global route with no overflow. Not run yet.
+   * - R9
+     - serious
+     - Single-cycle 16x16 multiplies made the solve 12 cycles and the tile
+       2,436 cycles.
+     - Every multiply wider than 8x8 takes two stages. The solve fits 8
+       cycles with a normalized reciprocal and three multipliers.
+     - Placed slow-corner timing of the slice and the workload figure.
+   * - R10
+     - serious
+     - The IR split of 1.0% and 2.0% did not match measured drops.
+     - Split of 0.5% for the slice and 2.5% for the top. Bumps are modelled
+       as points along the M9 straps.
+     - Sign-off ``ir`` at both levels. Not run yet.
+   * - R11
+     - minor
+     - The slice outline did not follow from its own inputs.
+     - Outline derived from the measured area at 52% utilization.
+     - Floorplan check script at the slice.
+   * - R12
+     - minor
+     - Level stores hid 47 um of the tile buffers' pin edge.
+     - A corridor of at least 12 um in front of the tile buffers' pin edge.
+     - Floorplan check script and the slice congestion map.
+   * - R13
+     - serious
+     - Port registers balanced to the slices launch about 340 ps late. The
+       base budgets pass, but the late change leaves ``ingress_ready``
+       425 ps and the egress outputs 465 ps, with a frozen tree.
+     - Port registers are given early clock leaves in the base tree, and the
+       base tree is accepted only where these paths already meet 490 ps and
+       450 ps.
+     - Clock tree of the top. Not built yet.
+   * - R14
+     - serious
+     - An asynchronously asserted reset gate dropped ``ingress_ready``
+       inside the partner's setup window.
+     - Both resets are synchronized on assertion and on release. Functional
+       resets and port gating come from the registered output, and the
+       latency is part of the specified reset behaviour.
+     - Testbench runs ``reset_core`` and ``reset_ctrl``.
+   * - R15
+     - serious
+     - A merge node granting per beat joined the low half of one slice's
+       block to the low half of another's.
+     - Arbitration is per block. A node holds its grant from the first beat
+       until the second has passed, and credits count whole blocks.
+     - Testbench run ``backpressure``.

@@ -1,0 +1,277 @@
+.. ============================================================================
+.. verification.rst  Top-level testbench and its runs
+.. ============================================================================
+
+=======================
+Verification test plan
+=======================
+
+1 Testbench
+===========
+
+The testbench ``bcenc_tb`` (``tb/bcenc_tb.sv``) holds one ``bcenc_top``
+instance, ``dut``, with no parameter override. It is written from the
+interface datasheet (Kingussie-MBE Encoder Interface Datasheet) and the
+reference model, and it observes the design only at its ports. It reads
+its stimulus and expected blocks from ``tests/cases`` and writes no file.
+Every run is one Verilator simulation, selected by ``+test=NAME`` and
+``+seed=N``, with ``+period_ns`` setting the ``core_clk`` period.
+
+The bench learns ``SLICE_COUNT`` from the SLICES register after reset, so
+the same bench serves 6, 7 and 8 slices.
+
+1.1 Clocks and drive timing
+---------------------------
+
+``core_clk`` runs at ``+period_ns`` (943 ps). ``ctrl_clk`` toggles in the
+same time step as every rising edge of ``core_clk``, so it rises with every
+second core edge, as the clock controller delivers it. All monitors sample
+at rising edges. Ingress, egress ready and AXI4-Lite inputs change at the
+falling edge of ``core_clk``, and AXI4-Lite inputs change only at falling
+edges inside the high phase of ``ctrl_clk``. Reset pins change at random
+points between edges, at least 20 ps from any edge.
+
+1.2 Stimulus and expected blocks
+--------------------------------
+
+``model/gen_cases.py`` builds the tiles and runs the reference model on each
+in both formats. It writes the three files below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``catalog.hex``
+     - Number of tiles and number of general tiles
+   * - ``tiles.hex``
+     - 256 beats of 128 bits for each tile, in ingress order
+   * - ``expected.hex``
+     - For each tile, 87 blocks in BC1 and then 87 in BC3, each as level,
+       block number and the 128-bit egress block
+
+The ten general tiles are gradients, per-block colours with noise, shapes,
+waves and noise, with opaque, constant, ramped, noisy and binary alpha. The
+directed tiles are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Directed tile
+     - Purpose
+   * - One colour, flat tile
+     - Zero covariance at every level, equal endpoints, equal alpha extremes
+   * - One colour per 8x8 region
+     - One-colour blocks at levels 0 and 1, mixed blocks above
+   * - Two colours per block
+     - Two-colour blocks with two alpha values
+   * - Endpoints equal after quantizing
+     - Colours within one 565 step, so both endpoints quantize to one value
+   * - Four distinct level-4 texels
+     - Quadrants (255,0,0), black, black and (0,255,0), alpha 255, 85, 170
+       and 0, so level 4 holds four distinct texels read with wrap addressing
+   * - Third solve moves an endpoint
+     - 64 level-0 blocks whose third least-squares solve changes an
+       endpoint and, with it, an index
+   * - Alpha ramps
+     - Alpha ramps of four spans and four offsets inside blocks, some
+       clipped at 255
+   * - Alpha extremes 0 and 255
+     - Blocks of alpha 0, of alpha 255 and of both
+
+The generator checks through the model that the level-4 texels of the
+quadrant tile are the four expected linear values. It finds the blocks of
+the late-move tile by asking the model's refinement for the endpoints after
+each solve, keeping random two-colour blocks whose third solve moves an
+endpoint and whose final indices differ from those chosen against the
+second solve's endpoints. The generated files take about 270 kB.
+
+1.3 Checks
+----------
+
+The bench checks every port in every cycle after the reset has reached the
+logic. The checks are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Rule applied
+   * - Blocks
+     - Every egress block matches the model bit for bit, with its tag, level
+       and block number, exactly once, in level order inside its tile
+   * - Slice order
+     - Tile k after a core reset belongs to slice k mod ``SLICE_COUNT``, and
+       no block of a tile leaves before the previous tile of that slice has
+       finished
+   * - Tile format
+     - Each tile is expected in the FORMAT that applies to the edge of its
+       first beat, from the execution edge of every CONTROL write and of
+       every control reset
+   * - Egress hold
+     - A block that is not taken stays unchanged, with ``egress_valid``
+       high, until it is taken or a core reset drops it
+   * - Ingress ready
+     - ``ingress_ready`` stays high inside a tile, is low between tiles
+       while ENABLE is 0, and is high before each of the first
+       2 x ``SLICE_COUNT`` tiles after a reset while ENABLE is 1
+   * - AXI4-Lite
+     - A model of the slave's holding registers predicts every ready, every
+       response and its timing, every read value and every response code
+   * - Counters and flags
+     - Each core-domain read is compared with the counts and flags
+       rebuilt from the port transfers
+   * - Resets
+     - No handshake output is high while its logic is in reset, and each
+       port accepts a transfer at the first edge the datasheet allows
+   * - Scan outputs
+     - ``scan_out`` stays constant in functional operation
+   * - Progress
+     - A run fails after 4,000 core cycles without a transfer while tiles
+       are outstanding, and at its own cycle limit
+
+The bench injects random data, ``ingress_last`` and tags while
+``ingress_valid`` is low, and random tags on every beat but the first.
+
+A core-domain value read at edge E must equal the state after one of the
+edges E - 3 to E - 1. The datasheet gives only the earliest of these edges.
+
+2 Runs
+======
+
+The runs below make up the sign-off list. Each run ends with
+``BENCH PASS`` or ``BENCH FAIL``, and every failure message names its check
+and the core edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 30 18
+
+   * - Run
+     - Drives
+     - Checks beyond those of section 1.3
+     - Findings
+   * - ``workload``
+     - 4 x ``SLICE_COUNT`` general tiles in BC3, ingress back to back,
+       egress always ready, a counter read every 300 to 900 cycles
+     - Prints ``FIGURE slice_tile_cycles``
+     - R1, R4, R9
+   * - ``backpressure +seed=1``
+     - 2 x ``SLICE_COUNT`` tiles in BC3, egress held low for 3,500 cycles,
+       then always ready for 1,000 cycles, then ready at random 40%. A
+       counter read every 75 to 225 cycles
+     - Every block once after the stall, counters and PENDING against the
+       blocks sent while the egress drains at full rate
+     - R5, R7, R15
+   * - ``gaps +seed=2``
+     - ``SLICE_COUNT`` tiles in BC1 with 20 to 50% random ingress gaps,
+       egress ready at random 70%. One early tile has ``ingress_last``
+       early and another has it missing
+     - LAST_EARLY and LAST_MISSING set by their tiles, cleared by a write of
+       1 and left clear by the tiles that follow
+     - R5
+   * - ``formats +seed=3``
+     - ``SLICE_COUNT`` + 4 tiles, CONTROL written every 100 to 500 cycles
+       with a random FORMAT, one write in five preceded by ENABLE 0 for 200
+       to 400 cycles, and one write during a tile
+     - Both formats seen and at least one write during a tile. Tiles
+       already started keep their format
+     -
+   * - ``degenerate``
+     - The eight directed tiles in BC3, whose blocks hold both the colour
+       block and the alpha block
+     - Bit-exact blocks of every directed case
+     - R2, R3
+   * - ``axi +seed=4``
+     - Reset values, byte addresses inside a word, SLVERR addresses, writes
+       to read-only registers, strobes, a read and a write at one edge on
+       one register and on two, a write waiting for an earlier response,
+       140 random reads and writes, two tiles with a missing and an early
+       ``ingress_last``
+     - AXI_ERROR set by SLVERR and kept when its clear meets an SLVERR read
+       at one edge. LAST_EARLY kept when its clear at edge E meets an event
+       at E + 1
+     - R5
+   * - ``reset_core +seed=5``
+     - 2 x ``SLICE_COUNT`` tiles in BC3, egress ready at random 80%. A core
+       reset of minimum length during an ingress beat, and a second one
+       during a burst of egress blocks queued by 300 cycles of
+       back-pressure. Reads run through each reset, and the ingress stays
+       valid through it
+     - Tiles in flight discarded, counters cleared, CONTROL and AXI_ERROR
+       kept, first beat taken at Q + 3
+     - R6, R14
+   * - ``reset_ctrl +seed=6``
+     - ``SLICE_COUNT`` + 4 tiles and four control resets of minimum length
+       in mid-traffic. A write (a clear of LAST_EARLY) and a read are
+       presented together, and the reset is first sampled two control
+       cycles before their transfer, one cycle before, at it and one cycle
+       after
+     - A write executed at P + 1 takes effect, an accepted one not yet
+       executed is discarded, a held transfer is taken at Q + 2. CONTROL
+       returns to 0, started tiles keep their format, counters keep
+       counting
+     - R6, R14
+   * - ``reset_both +seed=7``
+     - Both resets at their minimum lengths twice after 300 to 1,500 cycles
+       of random traffic stopped at a random point, then once at each of
+       seven core edges around a CONTROL write of ENABLE and BC3, from one
+       edge before the write's transfer to five edges after it
+     - Reset values of every register, no tile started before ENABLE is
+       written again, the next tile in BC1
+     - R6, R14
+
+The nine runs take about 58,000 core cycles and 26 s of simulation with
+eight slices.
+
+3 Throughput figure
+===================
+
+The ``workload`` run records the edge at which the last block of every
+tile leaves. For each slice it takes the mean interval between consecutive
+completions from its second tile on, (t(n) - t(2)) / (n - 2) for n tiles,
+rounded to the nearest cycle, and prints the largest mean over the slices
+as ``FIGURE slice_tile_cycles``. A slice with fewer than four completed
+tiles fails the run. The figure itself does not decide the run, because
+sign-off holds it against its limit.
+
+The figure was tried on a slow case, the same run with ``egress_ready``
+high only one cycle in four. The results are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Egress ready
+     - slice_tile_cycles
+     - Egress blocks a cycle at most
+   * - Every cycle
+     - 2,088
+     - 1
+   * - One cycle in three
+     - 2,088
+     - 1/3
+   * - One cycle in four
+     - 2,784
+     - 1/4
+
+Eight slices need 8 x 87 / 2,088 = 1/3 block a cycle, so ready one cycle in
+three still keeps pace. One cycle in four leaves each slice one block in 32
+cycles, 87 x 32 = 2,784 cycles a tile, above the limit.
+
+4 Limits
+========
+
+The bench sees the design only at its ports, so some changes stay hidden
+from it:
+
+* The slice that takes tile 0 is not visible. A dealer that starts at
+  another slice keeps tiles k and k + ``SLICE_COUNT`` together and passes.
+* A change that only delays a transfer by a cycle, such as a credit
+  counted one cycle late, passes unless it moves a ready that the bench
+  predicts.
+* A core-domain read may show the state after any edge from E - 3 to
+  E - 1, so a change of one or two cycles in the read path passes.
