@@ -7,9 +7,24 @@
     "rtl/common/reset_synchronizer.sv",
     "rtl/common/sram_*.sv",
     "rtl/common/sync_fifo.sv",
-    "rtl/slice/[a-r]*.sv",
-    "rtl/slice/srgb_[de]*.sv",
-    "rtl/slice/[t-z]*.sv",
+    "rtl/slice/alpha_encode.sv",
+    "rtl/slice/block_fetch.sv",
+    "rtl/slice/block_pack.sv",
+    "rtl/slice/block_stats.sv",
+    "rtl/slice/endpoint_init.sv",
+    "rtl/slice/endpoint_refine.sv",
+    "rtl/slice/endpoint_solver.sv",
+    "rtl/slice/index_select.sv",
+    "rtl/slice/mip_filter.sv",
+    "rtl/slice/output_queue.sv",
+    "rtl/slice/palette_index.sv",
+    "rtl/slice/palette_setup.sv",
+    "rtl/slice/principal_axis.sv",
+    "rtl/slice/reciprocal_table.sv",
+    "rtl/slice/slice_control.sv",
+    "rtl/slice/srgb_decode.sv",
+    "rtl/slice/srgb_encode.sv",
+    "rtl/slice/tile_writer.sv",
     "rtl/slice/bcenc_slice.sv"
   ],
   "inc": [],
