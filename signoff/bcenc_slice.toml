@@ -6,7 +6,7 @@ include = "signoff/bcenc_slice.limits.toml"
 design  = "designs/bcenc_slice.json"
 
 [files]
-synth = "build/bcenc_slice/synth.v"
+synth = "build/bcenc_slice/1_synth.v"
 odb   = "build/bcenc_slice/final.odb"
 gds   = "build/bcenc_slice/final.gds"
 
@@ -31,6 +31,15 @@ name      = ["*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.566]
 output_ns = [0.0, 0.566]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Scan shift ports
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 

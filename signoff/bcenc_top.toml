@@ -7,7 +7,7 @@ design  = "designs/bcenc_top.json"
 patience = 4
 
 [files]
-synth = "build/bcenc_top/synth.v"
+synth = "build/bcenc_top/1_synth.v"
 odb   = "build/bcenc_top/final.odb"
 gds   = "build/bcenc_top/final.gds"
 
