@@ -29,9 +29,9 @@ sdc  = ["flow/constraints/bcenc_top.shift.sdc"]
 
 [[macro]]
 name = "bcenc_slice"
-lef  = "build/bcenc_slice/views/bcenc_slice.lef"
+lef  = "build/bcenc_top/views/bcenc_slice.lef"
 gds  = "build/bcenc_slice/final.gds"
-lib  = { slow = "build/bcenc_slice/views/bcenc_slice_slow.lib", fast = "build/bcenc_slice/views/bcenc_slice_fast.lib", typical = "build/bcenc_slice/views/bcenc_slice_typical.lib" }
+lib  = { slow = "build/bcenc_top/views/bcenc_slice_SS.lib", typical = "build/bcenc_top/views/bcenc_slice_TT.lib", fast = "build/bcenc_top/views/bcenc_slice_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,0 +1,269 @@
+Top floorplan, power grid and clocks
+====================================
+
+1 Outline
+---------
+
+The top is a rectangle that holds eight hardened slices in three columns and
+leaves its north-east corner to the display engine's macro. Columns 1 and 2
+hold three slices each and column 3, under the notch, holds two. A band of
+top logic runs between rows 2 and 3 from the west edge to the notch, and a
+west column of top logic runs from the band to the south edge. Every other
+gap is a plain channel of at most 12 um.
+
+The floorplan script reads the slice size from the slice's abstract LEF and
+derives the outline from it at every run. The rules are as follows.
+
+=====================  =========================================================
+Quantity               Rule
+=====================  =========================================================
+West column            20.0 um, rounded down to 0.432 um
+Column pitch           slice width + 12.0 um, rounded down to 0.432 um
+Row 1                  10.8 um south channel, rounded down to 0.192 um
+Row 2                  row 1 + slice height + 2.16 um, rounded down to 0.192 um
+Band                   50.0 um above row 2, rounded down to 0.192 um
+Row 3                  on top of the band
+Die                    last slice + 2.16 um on the east and north edges
+Notch                  from the west edge of column 3 and the top of row 2 to
+                       the north-east corner
+Core                   die less 1.08 um on every side
+=====================  =========================================================
+
+Slice positions are rounded down, so rounding never widens a channel. The
+0.192 um step is a common multiple of the M4 and M6 track pitches, so the
+slice pins on those layers land on the top's tracks, and the 0.432 um step
+is a common multiple of the 0.054 um site and the M3 and M5 pitches.
+
+The planned slice was 106 x 172 um, which gave a die of about 370 x 578 um.
+The slice placed at 52% utilization measures 158.922 x 172.800 um, so the
+outline comes out as follows.
+
+=====================  ======================  ==============================
+Quantity               Measured slice          Share
+=====================  ======================  ==============================
+Die                    521.856 x 583.296 um
+Notch                  160.704 x 224.832 um    30.8% of width, 38.5% of height
+Band                   358.464 to 408.384 um   49.920 um tall
+West column            0 to 19.872 um
+Column channels        11.718 um
+Row gap                2.112 um
+South channel          10.752 um
+North and east margin  2.112 and 1.782 um
+=====================  ======================  ==============================
+
+The notch is kept free by a hard placement blockage and by an obstruction on
+every routing layer. The rows that would reach into it end at
+its west edge, and the power grid generator leaves it empty, because it
+respects the obstructions.
+
+2 Slice placement
+-----------------
+
+Slice ``s`` is placed in column ``s / 3`` and row ``s % 3``, counted from the
+west and from the south, in R0. All slice signal pins are on the slice's west
+edge (M4 and M6), so every slice faces the west column or a column channel.
+The order matches the RTL: the west ingress branch feeds slices 0 to 2, the
+east branch slices 3 to 5 and the far stage slices 6 and 7, and the merge
+tree pairs slices 0 and 1, 2 and 5, 3 and 4, 6 and 7.
+
+The placed slices are as follows.
+
+=======  ======  ===  ====================  ========================
+Slice    Column  Row  Lower-left corner     Pins face
+=======  ======  ===  ====================  ========================
+0        1       1    19.872, 10.752        west column
+1        1       2    19.872, 185.664       west column
+2        1       3    19.872, 408.384       west strip above band
+3        2       1    190.512, 10.752       channel 1-2
+4        2       2    190.512, 185.664      channel 1-2
+5        2       3    190.512, 408.384      channel 1-2 above band
+6        3       1    361.152, 10.752       channel 2-3
+7        3       2    361.152, 185.664      channel 2-3
+=======  ======  ===  ====================  ========================
+
+3 Areas of top logic
+--------------------
+
+The placement keeps each unit in one of three areas, which the floorplan
+records in the database. Global placement cannot use region fences here,
+because the placer counts the slices against each region's free area and
+stops. It places the areas in passes instead: a pass over all cells, then
+one pass for each area in which the other areas and the channels are
+blocked and their cells held.
+
+The areas and their units are as follows.
+
+=============  ============================  ==================================
+Area           Extent                        Units
+=============  ============================  ==================================
+Band           the band, west edge to notch  ``ingress_dealer``, the three
+                                             ingress stages, merge nodes other
+                                             than the west leaf, top-level
+                                             cells
+West column    0 to 18.792 um, 80 um to the  leaf merge node of slices 0 and 1
+               band                          (found as the node whose slices
+                                             both face the column)
+Corner         0 to 18.792 um, south edge    ``egress_output``,
+               to 80 um                      ``control_regs``,
+                                             ``event_counters``, the control
+                                             reset synchronizer
+=============  ============================  ==================================
+
+The register that drives each slice's ``core_rst_n``, with its inverter and
+ties, is placed in the channel beside that slice's pin. Port ties start
+beside their port. The soft blockages over the channels and margins stay in
+the database, so repair buffers may use them.
+
+4 Channels
+----------
+
+A column channel 11.718 um wide holds 325 M3, 244 M5 and 183 M7 vertical
+tracks. One M5 strap pair and one M7 strap pair of the grid cross it, which
+takes about 7 M5 and 23 M7 tracks, so about 720 vertical tracks remain.
+
+The nets that cross each channel follow from the port widths. A shared ingress
+bus is 146 nets (data 128, tag 16, last, format). A slice adds 103 nets: tile
+valid and credit (2), its block link (92: valid, data 64, first, level 3,
+index 6, tag 16, credit), four scan inputs and four scan outputs (8) and its
+reset (1).
+
+The loads per channel are as follows.
+
+=========================  ==========  ======  ==========  ===========
+Channel                    Width (um)  Slices  Nets        Use of
+                                                           tracks
+=========================  ==========  ======  ==========  ===========
+Column 1-2 below band      11.718      3, 4    352         49%
+Column 2-3 below band      11.718      6, 7    352         49%
+Column 1-2 above band      11.718      5       249         35%
+West strip above band      19.872      2       249         20%
+West column below band     19.872      0, 1    536         44%
+=========================  ==========  ======  ==========  ===========
+
+The west column also carries the 92-net link from the last merge node in
+the band to ``egress_output`` in the corner, and the 92-net link from the
+west leaf node to its parent in the band.
+
+5 Pins
+------
+
+Ports sit on every fourth M4 track of the west edge or every third M5 track of
+the south edge, in name order within each group. The pin groups are as
+follows.
+
+=================================  =====  =======  ============================
+Ports                              Edge   Layer    Span (um)
+=================================  =====  =======  ============================
+``core_clk``, ``core_rst_n``       west   M4       y 369.168 to 369.360
+``ingress_*`` (147)                west   M4       y 369.552 to 397.584, beside
+                                                   the band
+``egress_*`` (155)                 west   M4       y 2.160 to 31.728
+``ctrl_clk``, ``ctrl_rst_n``       south  M5       x 17.040 to 17.184
+``axi_*`` (106)                    south  M5       x 17.328 to 32.448
+``scan_*`` (73), ``test_mode``     south  M5       x 32.592 to 43.104
+=================================  =====  =======  ============================
+
+The south edge from 2.16 to 17.04 um, under the west column, stays free. It
+holds the 155 egress pins at two tracks a pin when the late change moves
+them to the south edge in the same order.
+
+6 Clocks
+--------
+
+``core_clk`` enters on the west edge beside the band and ``ctrl_clk`` on the
+south edge beside the AXI4-Lite pins. The slices are sinks of ``core_clk``
+whose insertion delay comes from their timing views, and the top's registers
+at slice interfaces are balanced to it. The ``ctrl_clk`` tree is balanced to
+the ``core_clk`` tree at the registers that exchange data, which sit in the
+corner. The clock trees are not built at the placement stage, so all timing
+in section 8 uses ideal clocks.
+
+7 Power grid
+------------
+
+The grid feeds the top's own cells through rails and M5/M6 straps in the
+band, the west column and the channels. M7 straps run over the slices and
+meet the slices' M6 supply pins through a macro grid, and M8 and M9 form the
+mesh whose M9 straps are the block's supply pins. The straps are as follows.
+
+=====  ============  ============  ==========  ====================================
+Layer  Width (um)    Spacing (um)  Pitch (um)  Connects to
+=====  ============  ============  ==========  ====================================
+M1/M2  0.018 rails   none          0.54        M5
+M5     0.12          0.072         10.8        M6
+M6     0.288         0.096         10.8        M7 (cut pitch 0.078 um)
+M7     0.544         0.256         10.8        M6 slice pins (cut pitch 0.078 um),
+                                               M8
+M8     1.6           1.6           21.6        M9 (cut pitch 0.114 um)
+M9     1.6           1.6           21.6        block supply pins
+=====  ============  ============  ==========  ====================================
+
+The wider cut pitches between M6 and M7 and between M8 and M9 keep the vias
+within the kit's cut spacing. The platform gives M8 and M9 no resistance, so
+the placement session sets them to 8.4e-3 and 8.9e-3 per um for grid
+analysis. ``check_power_grid`` finds every shape of VDD and VSS connected
+after the grid and after placement. The static drop has not been analyzed
+yet. The bumps are to be modelled as points along the M9 straps, and the top
+takes 2.5% of the 3% budget.
+
+8 Placement results
+-------------------
+
+The flow runs as ``make top-views top-place``. The slice views come from the
+slice's placed database, one corner a session, with the slice's functional
+constraints read without a driving cell on the clock port. Timing uses the
+slow-corner views with ideal clocks and placement parasitics, so the figures
+are estimates.
+
+The run on the placed slice gave the following.
+
+==========================  ==========  ==============================================
+Stage                       Run time    Result
+==========================  ==========  ==============================================
+Slice views (SS, TT, FF)    14 to 16 s  LEF and three Liberty views
+Synthesis                   14 s        29,069 instances with 8 slices and 8,866
+                                        scan ties
+Floorplan                   6 s         12,084 endcaps, 1,576 taps
+Power grid                  92 s        VDD and VSS fully connected
+Placement                   226 s       75% utilization with slices, 4,672 repair
+                                        buffers
+==========================  ==========  ==============================================
+
+The timing at the slow corner after placement is as follows.
+
+=====================  ==========  =============================================
+Check                  Slack (ps)  Worst path
+=====================  ==========  =============================================
+Setup, ``core_clk``    -206        ``ingress_dealer`` event into the
+                                   ``event_counters`` sums
+Setup, port            -161        ``ingress_ready``, gated by the synchronized
+                                   reset after its fanout tree
+Setup, ``ctrl_clk``    -468        ``event_counters`` sums read into
+                                   ``axi_rdata``
+Setup, total           -2,652
+Hold                   +57         ``u_core_reset`` second stage
+=====================  ==========  =============================================
+
+The three worst paths are set by logic depth in the RTL, not by wire length:
+the event counters add before and after their registers, and the port
+handshakes are gated by the reset net that also resets every unit. Timing
+repair is left to the clock-tree stage.
+
+9 Floorplan check
+-----------------
+
+``flow/scripts/check_floorplan_top`` (``make top-check``) reads the placed
+database and the flow settings and fails when a target is missed. It holds the
+design to these rules: columns of 3, 3 and 2 slices, each fixed in R0 with
+every signal pin on its west edge and none overlapping; the notch at the
+north-east corner, 25 to 40% of the width and 33 to 45% of the height, with a
+hard placement blockage, an obstruction on every routing layer and no cell,
+row or wire inside; every gap between slices, or between a slice and the edge
+or notch it faces, at most 12 um except the band; the band 40 to 60 um tall
+from the west edge to the notch; the west column 15 to 25 um wide; the pin
+sides of section 5; signal routing up to M7 with supply pins on M9 and no
+signal shapes above M7; and 90% of the flops of the band and corner units
+inside their areas. A database with a slice turned to MX, a slice moved 5 um
+east, an egress pin moved to the north edge and the M3 obstruction of the
+notch removed failed six of the rules. The check does not read routed signal
+wires, whose layers the sign-off routing check judges.
