@@ -20,7 +20,7 @@ module bcenc_tb;
   localparam int HISTORY         = 16;
   localparam int FAIL_LIMIT      = 12;
   localparam int IDLE_LIMIT      = 4000;
-  localparam int CORE_RESET_MIN  = 4;
+  localparam int CORE_RESET_MIN  = 3;
 
   localparam logic [11:0] ADDRESS_ID         = 12'h000;
   localparam logic [11:0] ADDRESS_CONTROL    = 12'h004;
@@ -58,6 +58,7 @@ module bcenc_tb;
   logic         ctrl_clk = 1'b0;
   logic         core_rst_n = 1'b0;
   logic         ctrl_rst_n = 1'b0;
+  logic         test_mode = 1'b0;
 
   logic         ingress_valid = 1'b0;
   logic         ingress_ready;
@@ -128,7 +129,7 @@ module bcenc_tb;
     .scan_in       ('0),
     .scan_out      (scan_out),
     .scan_enable   (1'b0),
-    .test_mode     (1'b0)
+    .test_mode     (test_mode)
   );
 
   // ==========================================================================
@@ -228,6 +229,7 @@ module bcenc_tb;
   int           entry_next       [MAX_ENTRIES];
   int           entry_early_last [MAX_ENTRIES];
   bit           entry_drop_last  [MAX_ENTRIES];
+  bit           entry_resent     [MAX_ENTRIES];
   int           entry_count = 0;
   logic [15:0]  tag_base = 16'h5a3c;
 
@@ -258,8 +260,24 @@ module bcenc_tb;
     entry_next[entry]       = 0;
     entry_early_last[entry] = -1;
     entry_drop_last[entry]  = 1'b0;
+    entry_resent[entry]     = 1'b0;
     entry_count++;
     return entry;
+  endfunction
+
+  // The copy engine sends every tile lost to a core reset again, in its
+  // first order and with its own tag.
+  function automatic int resend_lost();
+    int count = entry_count;
+    int sent  = 0;
+    for (int e = 0; e < count; e++)
+      if (entry_state[e] == LOST && !entry_resent[e]) begin
+        int copy = schedule_tile(entry_tile[e]);
+        entry_tag[copy] = entry_tag[e];
+        entry_resent[e] = 1'b1;
+        sent++;
+      end
+    return sent;
   endfunction
 
   function automatic void clear_slices();
@@ -378,6 +396,7 @@ module bcenc_tb;
 
   bit          monitor_enabled = 1'b0;
   bit          core_pin_low = 1'b0;
+  bit          core_reset_bypassed = 1'b0;
   longint      core_reset_first = 0;
   longint      core_reset_last = 1 << 40;
   int          core_low_edges = 0;
@@ -399,6 +418,8 @@ module bcenc_tb;
   logic [15:0] count_pending = 0;
   bit          flag_last_early = 1'b0;
   bit          flag_last_missing = 1'b0;
+  bit          previous_early_event = 1'b0;
+  bit          previous_missing_event = 1'b0;
   longint      clear_early_edge = -1;
   longint      clear_missing_edge = -1;
   logic [31:0] history_tiles_in    [HISTORY];
@@ -410,12 +431,16 @@ module bcenc_tb;
   int          events_last_early = 0;
   int          events_last_missing = 0;
 
+  // In test mode the port reaches the logic without the synchronizer, so
+  // the handshakes are low exactly at the edges that sample the pin low.
   function automatic bit core_quiet(longint edge_number);
+    if (core_reset_bypassed)
+      return edge_number >= core_reset_first && edge_number < core_reset_last;
     return edge_number >= core_reset_first + 2 && edge_number <= core_reset_last + 2;
   endfunction
 
   function automatic bit core_in_reset(longint edge_number);
-    return edge_number >= core_reset_first && edge_number <= core_reset_last + 2;
+    return edge_number >= core_reset_first + 1 && edge_number <= core_reset_last + 2;
   endfunction
 
   function automatic bit mid_tile();
@@ -429,18 +454,21 @@ module bcenc_tb;
     bit     early_event;
     bit     missing_event;
     int     slot;
+    int     previous_slot;
 
     edge_number   = core_cycle;
     slot          = int'(edge_number % longint'(HISTORY));
+    previous_slot = int'((edge_number + longint'(HISTORY) - 1) % longint'(HISTORY));
     early_event   = 1'b0;
     missing_event = 1'b0;
 
     // Reset pin, as sampled by the synchronizer
     if (!core_rst_n) begin
       if (!core_pin_low) begin
-        core_reset_first = edge_number;
-        core_reset_last  = 1 << 40;
-        core_low_edges   = 0;
+        core_reset_first    = edge_number;
+        core_reset_last     = 1 << 40;
+        core_reset_bypassed = test_mode;
+        core_low_edges      = 0;
         core_resets++;
       end
       core_pin_low = 1'b1;
@@ -514,22 +542,29 @@ module bcenc_tb;
     egress_held    = {egress_tag, egress_level, egress_block, egress_data};
     ingress_pending <= ingress_valid && !ingress_ready;
 
-    // Error flags
-    if (edge_number == clear_early_edge)
+    // Error flags, one edge late
+    // A clear executed at edge E is recorded by the control monitor in the
+    // same time step as this edge, in either order, so the flags after edge
+    // E are worked out at edge E + 1.
+    if (edge_number - 1 == clear_early_edge)
       flag_last_early = 1'b0;
-    if (edge_number == clear_missing_edge)
+    if (edge_number - 1 == clear_missing_edge)
       flag_last_missing = 1'b0;
-    flag_last_early   |= early_event;
-    flag_last_missing |= missing_event;
+    flag_last_early   |= previous_early_event;
+    flag_last_missing |= previous_missing_event;
+    if (core_in_reset(edge_number - 1)) begin
+      flag_last_early   = 1'b0;
+      flag_last_missing = 1'b0;
+    end
+    previous_early_event   = early_event;
+    previous_missing_event = missing_event;
 
     // Everything not completed is dropped after edge P + 1
     if (core_in_reset(edge_number)) begin
-      count_tiles_in    = 0;
-      count_tiles_out   = 0;
-      count_blocks_out  = 0;
-      count_pending     = 0;
-      flag_last_early   = 1'b0;
-      flag_last_missing = 1'b0;
+      count_tiles_in   = 0;
+      count_tiles_out  = 0;
+      count_blocks_out = 0;
+      count_pending    = 0;
     end
     if (monitor_enabled && edge_number == core_reset_first + 1) begin
       lose_tiles_in_flight();
@@ -541,12 +576,12 @@ module bcenc_tb;
       ingress_restarts <= ingress_restarts + 1;
     end
 
-    history_tiles_in[slot]   = count_tiles_in;
-    history_tiles_out[slot]  = count_tiles_out;
-    history_blocks_out[slot] = count_blocks_out;
-    history_pending[slot]    = count_pending;
-    history_early[slot]      = flag_last_early;
-    history_missing[slot]    = flag_last_missing;
+    history_tiles_in[slot]         = count_tiles_in;
+    history_tiles_out[slot]        = count_tiles_out;
+    history_blocks_out[slot]       = count_blocks_out;
+    history_pending[slot]          = count_pending;
+    history_early[previous_slot]   = flag_last_early;
+    history_missing[previous_slot] = flag_last_missing;
   end
 
   // ==========================================================================
@@ -599,6 +634,7 @@ module bcenc_tb;
   // ==========================================================================
 
   bit          ctrl_pin_low = 1'b0;
+  bit          ctrl_reset_bypassed = 1'b0;
   longint      ctrl_reset_first = 0;
   longint      ctrl_reset_last = 1 << 40;
   longint      ctrl_resets = 0;
@@ -615,7 +651,7 @@ module bcenc_tb;
   logic [11:0] model_ar_address;
   logic [1:0]  model_b_response;
   logic [1:0]  model_r_response;
-  logic [31:0] model_r_data [3];
+  logic [31:0] model_r_data;
   bit          model_r_slices = 1'b0;
   logic [1:0]  model_control = 2'b00;
   bit          model_axi_error = 1'b0;
@@ -626,31 +662,27 @@ module bcenc_tb;
   int          reads_executed = 0;
   int          writes_mid_tile = 0;
 
-  // A read executed at edge E includes every core event up to E - 3, and
-  // may include later ones before E, so it may show the state after any of
-  // the edges E - 3 to E - 1.
-  function automatic void read_register(logic [11:0] address, longint edge_number, output logic [31:0] data [3],
+  // A core-domain value read at edge E is the state after edge E - 2
+  function automatic void read_register(logic [11:0] address, longint edge_number, output logic [31:0] data,
                                         output logic [1:0] response, output bit slices);
+    int slot = int'((edge_number - 2) % longint'(HISTORY));
     response = RESPONSE_OKAY;
     slices   = 1'b0;
-    for (int lag = 0; lag < 3; lag++) begin
-      int slot = int'((edge_number - 3 + longint'(lag)) % longint'(HISTORY));
-      data[lag] = '0;
-      case ({address[11:2], 2'b00})
-        ADDRESS_ID:         data[lag] = ID_VALUE;
-        ADDRESS_CONTROL:    data[lag] = {30'b0, model_control};
-        ADDRESS_STATUS:     data[lag] = {history_pending[slot], 15'b0, history_pending[slot] != 16'd0};
-        ADDRESS_SLICES: begin
-          data[lag] = 32'(slice_count);
-          slices    = 1'b1;
-        end
-        ADDRESS_TILES_IN:   data[lag] = history_tiles_in[slot];
-        ADDRESS_TILES_OUT:  data[lag] = history_tiles_out[slot];
-        ADDRESS_BLOCKS_OUT: data[lag] = history_blocks_out[slot];
-        ADDRESS_ERROR:      data[lag] = {29'b0, model_axi_error, history_missing[slot], history_early[slot]};
-        default:            response = RESPONSE_ERROR;
-      endcase
-    end
+    data     = '0;
+    case ({address[11:2], 2'b00})
+      ADDRESS_ID:         data = ID_VALUE;
+      ADDRESS_CONTROL:    data = {30'b0, model_control};
+      ADDRESS_STATUS:     data = {history_pending[slot], 15'b0, history_pending[slot] != 16'd0};
+      ADDRESS_SLICES: begin
+        data   = 32'(slice_count);
+        slices = 1'b1;
+      end
+      ADDRESS_TILES_IN:   data = history_tiles_in[slot];
+      ADDRESS_TILES_OUT:  data = history_tiles_out[slot];
+      ADDRESS_BLOCKS_OUT: data = history_blocks_out[slot];
+      ADDRESS_ERROR:      data = {29'b0, model_axi_error, history_missing[slot], history_early[slot]};
+      default:            response = RESPONSE_ERROR;
+    endcase
   endfunction
 
   always @(posedge ctrl_clk) begin : axi_monitor
@@ -661,7 +693,7 @@ module bcenc_tb;
     bit          write_now;
     bit          error_set;
     bit          error_clear;
-    logic [31:0] read_data [3];
+    logic [31:0] read_data;
     logic [1:0]  read_response;
     bit          read_slices;
 
@@ -675,7 +707,8 @@ module bcenc_tb;
       if (!ctrl_pin_low) begin
         ctrl_reset_first      = ctrl_edge;
         ctrl_reset_first_edge = edge_number;
-        ctrl_reset_last  = 1 << 40;
+        ctrl_reset_last       = 1 << 40;
+        ctrl_reset_bypassed   = test_mode;
         ctrl_resets++;
       end
       ctrl_pin_low = 1'b1;
@@ -684,8 +717,9 @@ module bcenc_tb;
       ctrl_reset_last = ctrl_edge;
     end
 
-    // CONTROL returns to 0 as a write at the first edge in reset
-    if (ctrl_edge == ctrl_reset_first + 2) begin
+    // CONTROL returns to 0 as a write at the first edge in reset, which is
+    // edge P itself when test mode bypasses the synchronizer
+    if (ctrl_edge == ctrl_reset_first + (ctrl_reset_bypassed ? 0 : 2)) begin
       model_aw_held   = 1'b0;
       model_w_held    = 1'b0;
       model_ar_held   = 1'b0;
@@ -696,7 +730,10 @@ module bcenc_tb;
       record_control(edge_number, 2'b00);
     end
 
-    quiet = ctrl_edge >= ctrl_reset_first + 2 && ctrl_edge <= ctrl_reset_last + 1;
+    if (ctrl_reset_bypassed)
+      quiet = ctrl_edge >= ctrl_reset_first && ctrl_edge < ctrl_reset_last;
+    else
+      quiet = ctrl_edge >= ctrl_reset_first + 2 && ctrl_edge <= ctrl_reset_last + 1;
 
     if (monitor_enabled && quiet) begin
       if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
@@ -724,12 +761,10 @@ module bcenc_tb;
           fail($sformatf("SLICES reads %0d with response %b", axi_rdata, axi_rresp));
         else
           slice_count = int'(axi_rdata);
-        model_r_data = '{axi_rdata, axi_rdata, axi_rdata};
-      end else if (axi_rvalid && (axi_rresp != model_r_response ||
-                                  (axi_rdata != model_r_data[0] && axi_rdata != model_r_data[1] &&
-                                   axi_rdata != model_r_data[2])))
-        fail($sformatf("read of %03h returned %08h/%b, expected %08h (or %08h, %08h)/%b", model_ar_address,
-                       axi_rdata, axi_rresp, model_r_data[0], model_r_data[1], model_r_data[2], model_r_response));
+        model_r_data = axi_rdata;
+      end else if (axi_rvalid && (axi_rresp != model_r_response || axi_rdata != model_r_data))
+        fail($sformatf("read of %03h returned %08h/%b, expected %08h/%b", model_ar_address, axi_rdata, axi_rresp,
+                       model_r_data, model_r_response));
 
       // Execution at this edge, the read before the write
       read_now  = model_ar_held && !model_r_waiting;
@@ -767,9 +802,9 @@ module bcenc_tb;
             if (model_w_strobe[0]) begin
               error_clear = model_w_data[2];
               if (model_w_data[0])
-                clear_early_edge = edge_number + 1;
+                clear_early_edge = edge_number;
               if (model_w_data[1])
-                clear_missing_edge = edge_number + 1;
+                clear_missing_edge = edge_number;
             end
           end
           default: begin
@@ -1105,14 +1140,29 @@ module bcenc_tb;
     read_all_registers();
   endtask
 
+  // CONTROL is written after each first beat, so formats alternate by tile
+  task automatic alternate_formats();
+    for (int entry = 1; entry < entry_count; entry++) begin
+      while (deal_count < entry)
+        core_cycles(1);
+      set_control(ENABLE | (entry % 2 == 0 ? FORMAT_BC3 : 2'b00));
+    end
+  endtask
+
+  // The stall outlasts the time every slice needs to fill its block queue,
+  // about 130 blocks after its first tile arrives. A slice's third tile
+  // then waits in its tile buffer while tiles of the other format start.
   task automatic run_backpressure();
-    cycle_limit = 16000;
+    cycle_limit = 18000;
     set_control(ENABLE | FORMAT_BC3);
-    schedule_general(2 * slice_count, 3);
+    schedule_general(3 * slice_count + 1, 3);
     start_background(150);
+    fork
+      alternate_formats();
+    join_none
     ready_mode   = READY_LOW;
     send_enabled = 1'b1;
-    core_cycles(3500);
+    core_cycles(5800);
     $display("backpressure: %0d tiles taken during the stall", deal_count);
     ready_mode = READY_ALWAYS;
     core_cycles(1000);
@@ -1346,6 +1396,7 @@ module bcenc_tb;
     logic [11:0] read_only [6] = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_SLICES, ADDRESS_TILES_IN,
                                    ADDRESS_TILES_OUT, ADDRESS_BLOCKS_OUT};
     logic [1:0]  response;
+    logic [31:0] value;
     longint      handshake;
     int          entry;
     cycle_limit = 12000;
@@ -1443,15 +1494,20 @@ module bcenc_tb;
     core_cycles(4);
     touch_register(ADDRESS_ERROR);
 
-    // A clear at edge E meets a new event at E + 1 and the flag stays set
+    // A clear executed at edge E removes an event of edge E - 1 and keeps
+    // one of edge E
     wait_mid_tile(60);
-    ctrl_drive_point();
-    handshake = core_cycle + 1;
-    last_pulse_edge = handshake + 3;
-    axi_direct(1'b1, ADDRESS_ERROR, 32'h0000_0001, 4'h1, 1'b0, 12'h0, 8);
-    if (write_executed_edge != handshake + 2)
-      fail($sformatf("write presented before edge %0d executed at %0d", handshake, write_executed_edge));
-    touch_register(ADDRESS_ERROR);
+    for (int offset = -1; offset <= 0; offset++) begin
+      ctrl_drive_point();
+      handshake = core_cycle + 1;
+      last_pulse_edge = handshake + 2 + longint'(offset);
+      axi_direct(1'b1, ADDRESS_ERROR, 32'h0000_0001, 4'h1, 1'b0, 12'h0, 8);
+      if (write_executed_edge != handshake + 2)
+        fail($sformatf("write presented before edge %0d executed at %0d", handshake, write_executed_edge));
+      read_register_value(ADDRESS_ERROR, value);
+      if (value[0] != (offset == 0))
+        fail($sformatf("LAST_EARLY reads %b after a clear at edge E and an event at edge E - %0d", value[0], -offset));
+    end
     write_register(ADDRESS_ERROR, 32'h0000_0001);
     touch_register(ADDRESS_ERROR);
 
@@ -1474,13 +1530,26 @@ module bcenc_tb;
   endtask
 
   task automatic run_reset_core();
-    cycle_limit = 16000;
+    int resent = 0;
+    cycle_limit = 20000;
     set_control(ENABLE | FORMAT_BC3);
     touch_register(12'h080);
-    schedule_general(2 * slice_count, 2);
+
+    // Reset once every slice holds a whole encoded tile that the egress has
+    // not taken, so each slice's first tile after the reset is the same
+    // tile under the same tag
+    schedule_general(slice_count, 2);
+    ready_mode   = READY_LOW;
+    send_enabled = 1'b1;
+    wait_all_dealt();
+    core_cycles(2500);
+    fork
+      pulse_core_reset();
+      reads_through_core_reset();
+    join
+    resent += resend_lost();
     ready_mode    = READY_RANDOM;
     ready_percent = 80;
-    send_enabled  = 1'b1;
     start_background(150);
 
     // Reset during an ingress beat
@@ -1491,6 +1560,7 @@ module bcenc_tb;
       pulse_core_reset();
       reads_through_core_reset();
     join
+    resent += resend_lost();
     start_background(150);
 
     // Reset during a burst of queued egress blocks
@@ -1505,12 +1575,13 @@ module bcenc_tb;
       pulse_core_reset();
       reads_through_core_reset();
     join
+    resent += resend_lost();
 
     wait_tiles_done(12000);
     read_all_registers();
-    $display("reset_core: %0d tiles given up, %0d checked", tiles_lost, tiles_checked);
-    if (tiles_lost == 0)
-      fail("no tile was in flight at a core reset");
+    $display("reset_core: %0d tiles given up and sent again, %0d checked", resent, tiles_checked);
+    if (resent < slice_count)
+      fail("fewer tiles than slices were in flight at the core resets");
   endtask
 
   // The write clears LAST_EARLY and the read fetches TILES_IN. Both are
@@ -1615,7 +1686,45 @@ module bcenc_tb;
     set_control(ENABLE);
     wait_tiles_done(12000);
     read_all_registers();
+    test_mode_resets();
     $display("reset_both: %0d resets, %0d tiles given up, %0d checked", core_resets - 1, tiles_lost, tiles_checked);
+  endtask
+
+  // Test mode hands both reset pins straight to the logic, so each reset
+  // acts at the first edge that samples its pin low. The block is idle,
+  // and the pin changes keep clear of every access.
+  task automatic test_mode_access(bit do_write, logic [1:0] control);
+    int executed = do_write ? writes_executed : reads_executed;
+    ctrl_drive_point();
+    axi_direct(do_write, ADDRESS_CONTROL, {30'b0, control}, 4'hf, !do_write, ADDRESS_CONTROL, 8);
+    if (do_write && writes_executed == executed)
+      fail("no write executed in test mode");
+    if (!do_write && reads_executed == executed)
+      fail("no read executed in test mode");
+  endtask
+
+  task automatic test_mode_resets();
+    between_edges();
+    test_mode = 1'b1;
+    core_cycles(4);
+    test_mode_access(1'b0, 2'b00);
+    test_mode_access(1'b1, ENABLE | FORMAT_BC3);
+
+    // Control reset
+    pulse_ctrl_reset();
+    core_cycles(4);
+    test_mode_access(1'b0, 2'b00);
+    test_mode_access(1'b1, ENABLE);
+
+    // Core reset with ENABLE set, so ingress_ready must fall
+    core_cycles(8);
+    pulse_core_reset();
+    core_cycles(8);
+    test_mode_access(1'b0, 2'b00);
+    between_edges();
+    test_mode = 1'b0;
+    core_cycles(8);
+    read_all_registers();
   endtask
 
   // ==========================================================================

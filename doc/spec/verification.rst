@@ -28,8 +28,8 @@ same time step as every rising edge of ``core_clk``, so it rises with every
 second core edge, as the clock controller delivers it. All monitors sample
 at rising edges. Ingress, egress ready and AXI4-Lite inputs change at the
 falling edge of ``core_clk``, and AXI4-Lite inputs change only at falling
-edges inside the high phase of ``ctrl_clk``. Reset pins change at random
-points between edges, at least 20 ps from any edge.
+edges inside the high phase of ``ctrl_clk``. Reset pins and ``test_mode``
+change at random points between edges, at least 20 ps from any edge.
 
 1.2 Stimulus and expected blocks
 --------------------------------
@@ -53,7 +53,7 @@ in both formats. It writes the three files below.
 
 The ten general tiles are gradients, per-block colours with noise, shapes,
 waves and noise, with opaque, constant, ramped, noisy and binary alpha. The
-directed tiles are listed below.
+ten directed tiles are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -80,13 +80,36 @@ directed tiles are listed below.
        clipped at 255
    * - Alpha extremes 0 and 255
      - Blocks of alpha 0, of alpha 255 and of both
+   * - Every sRGB code at a rounding edge
+     - Every code 0 to 255 in every colour channel, placed so that any
+       wrong entry of the decode table changes a level-1 block
+   * - Rare reciprocal table entries
+     - 64 level-0 blocks whose third solve uses the reciprocal table
+       entries that the other tiles use least, entry 255 first
 
 The generator checks through the model that the level-4 texels of the
 quadrant tile are the four expected linear values. It finds the blocks of
 the late-move tile by asking the model's refinement for the endpoints after
 each solve, keeping random two-colour blocks whose third solve moves an
 endpoint and whose final indices differ from those chosen against the
-second solve's endpoints. The generated files take about 270 kB.
+second solve's endpoints.
+
+In the decode tile, every 4x4 block of level 1 is one colour, and each of
+its channels sits at a code where the 565 quantization steps. The four
+level-0 codes of each 2x2 quad sum in linear to a rounding edge of the
+level-1 encode. At a falling edge, any smaller sum drops the level-1 code
+by one, and at a rising edge any larger sum lifts it. Every code appears in
+quads of both kinds in every channel. The generator checks that each
+level-1 texel lies on its edge and that a step of any one texel in its
+edge's direction changes the encoded block.
+
+Entry 255 of the reciprocal table belongs to a determinant of 511, which
+only 7, 7, 2 and 0 texels (or 7, 7, 0 and 2) on indices 0, 1, 2 and 3
+give. The generator builds each block of the reciprocal tile from the
+index counts of its target entry and keeps it when the third solve uses
+that entry and no channel has both endpoints clipped. It then checks that
+the third solves of all stored tiles together use every entry that a block
+can reach (79 of 256). The generated files take about 300 kB.
 
 1.3 Checks
 ----------
@@ -122,11 +145,15 @@ logic. The checks are listed below.
      - A model of the slave's holding registers predicts every ready, every
        response and its timing, every read value and every response code
    * - Counters and flags
-     - Each core-domain read is compared with the counts and flags
-       rebuilt from the port transfers
+     - A core-domain read executed at edge E returns the state after edge
+       E - 2, rebuilt from the port transfers. A clear of LAST_EARLY or
+       LAST_MISSING executed at edge E removes the events of edge E - 1 and
+       earlier. A core reset first sampled at edge P leaves the state after
+       edge P intact and clears it from edge P + 1
    * - Resets
      - No handshake output is high while its logic is in reset, and each
-       port accepts a transfer at the first edge the datasheet allows
+       port accepts a transfer at the first edge the datasheet allows. In
+       test mode a reset acts at the first edge that samples its pin low
    * - Scan outputs
      - ``scan_out`` stays constant in functional operation
    * - Progress
@@ -135,9 +162,10 @@ logic. The checks are listed below.
 
 The bench injects random data, ``ingress_last`` and tags while
 ``ingress_valid`` is low, and random tags on every beat but the first.
-
-A core-domain value read at edge E must equal the state after one of the
-edges E - 3 to E - 1. The datasheet gives only the earliest of these edges.
+Every core reset after start-up lasts exactly 3 edges and every control
+reset exactly 1 edge, the minimum lengths of the datasheet. After a core
+reset the bench sends every lost tile again, in its first order and with
+its own tag.
 
 2 Runs
 ======
@@ -160,10 +188,13 @@ and the core edge.
      - Prints ``FIGURE slice_tile_cycles``
      - R1, R4, R9
    * - ``backpressure +seed=1``
-     - 2 x ``SLICE_COUNT`` tiles in BC3, egress held low for 3,500 cycles,
-       then always ready for 1,000 cycles, then ready at random 40%. A
-       counter read every 75 to 225 cycles
-     - Every block once after the stall, counters and PENDING against the
+     - 3 x ``SLICE_COUNT`` + 1 tiles, egress held low for 5,800 cycles,
+       then always ready for 1,000 cycles, then ready at random 40%.
+       CONTROL is written after each first beat, so the formats alternate
+       by tile. A counter read every 75 to 225 cycles
+     - Every slice fills its block queue during the stall, and third tiles
+       wait in the tile buffers while tiles of the other format start.
+       Every block once after the stall, counters and PENDING against the
        blocks sent while the egress drains at full rate
      - R5, R7, R15
    * - ``gaps +seed=2``
@@ -181,7 +212,7 @@ and the core edge.
        already started keep their format
      -
    * - ``degenerate``
-     - The eight directed tiles in BC3, whose blocks hold both the colour
+     - The ten directed tiles in BC3, whose blocks hold both the colour
        block and the alpha block
      - Bit-exact blocks of every directed case
      - R2, R3
@@ -192,17 +223,19 @@ and the core edge.
        140 random reads and writes, two tiles with a missing and an early
        ``ingress_last``
      - AXI_ERROR set by SLVERR and kept when its clear meets an SLVERR read
-       at one edge. LAST_EARLY kept when its clear at edge E meets an event
-       at E + 1
+       at one edge. A clear of LAST_EARLY executed at edge E removes an
+       event of edge E - 1 and keeps one of edge E
      - R5
    * - ``reset_core +seed=5``
-     - 2 x ``SLICE_COUNT`` tiles in BC3, egress ready at random 80%. A core
-       reset of minimum length during an ingress beat, and a second one
-       during a burst of egress blocks queued by 300 cycles of
-       back-pressure. Reads run through each reset, and the ingress stays
-       valid through it
+     - ``SLICE_COUNT`` tiles in BC3 with the egress held low until every
+       slice has encoded its tile, then a core reset. Egress ready at
+       random 80%, a core reset during an ingress beat, and one during a
+       burst of egress blocks queued by 300 cycles of back-pressure. Reads
+       run through each reset, the ingress stays valid through it, and
+       every lost tile is sent again
      - Tiles in flight discarded, counters cleared, CONTROL and AXI_ERROR
-       kept, first beat taken at Q + 3
+       kept, first beat taken at Q + 3. The first tile of every slice
+       after the first reset is the tile it held, under the same tag
      - R6, R14
    * - ``reset_ctrl +seed=6``
      - ``SLICE_COUNT`` + 4 tiles and four control resets of minimum length
@@ -219,13 +252,18 @@ and the core edge.
      - Both resets at their minimum lengths twice after 300 to 1,500 cycles
        of random traffic stopped at a random point, then once at each of
        seven core edges around a CONTROL write of ENABLE and BC3, from one
-       edge before the write's transfer to five edges after it
+       edge before the write's transfer to five edges after it. At the end,
+       with ``test_mode`` high, a read and a write, a control reset, and a
+       core reset with ENABLE set
      - Reset values of every register, no tile started before ENABLE is
-       written again, the next tile in BC1
+       written again, the next tile in BC1. In test mode the slave answers,
+       CONTROL returns to 0 and the handshakes drop at the first edge that
+       samples a reset pin low
      - R6, R14
 
-The nine runs take about 58,000 core cycles and 26 s of simulation with
-eight slices.
+The nine runs take about 68,000 core cycles with eight slices, which
+sign-off measured as 23 to 31 s of simulation, depending on the load of
+the machine.
 
 3 Throughput figure
 ===================
@@ -272,6 +310,15 @@ from it:
   another slice keeps tiles k and k + ``SLICE_COUNT`` together and passes.
 * A change that only delays a transfer by a cycle, such as a credit
   counted one cycle late, passes unless it moves a ready that the bench
-  predicts.
-* A core-domain read may show the state after any edge from E - 3 to
-  E - 1, so a change of one or two cycles in the read path passes.
+  predicts. So does a change that only adds a stall or an unused memory
+  read inside a slice, or starts a level's first block before the filter
+  has drained when the data it reads is already written.
+* Every reset reaches the slice logic for at least three edges, so a
+  register that loses its reset but is cleared from a reset neighbour one
+  edge later passes.
+* A slice that copies the format of a waiting tile again from the bus
+  shows it only when a tile of the other format starts on its broadcast
+  branch meanwhile. The ``backpressure`` run reaches this for six of the
+  eight slices.
+* ``scan_enable`` stays low, so the test enable of a clock gate is not
+  checked.
