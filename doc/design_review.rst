@@ -37,8 +37,8 @@ The findings of both reviews are listed in the following table.
      - ``ctrl_clk`` is an input port from the clock controller, rising with
        every second ``core_clk`` edge. Both trees are balanced, and the two
        clocks are declared related.
-     - Testbench drives both clocks in phase (all runs). Sign-off timing and
-       crossings in ``func`` are not run yet.
+     - Testbench drives both clocks in phase, all nine runs pass (run F3).
+       Sign-off timing and crossings in ``func`` are not run yet.
    * - R2
      - serious
      - After the third solve a block left with endpoints of that solve but
@@ -46,29 +46,31 @@ The findings of both reviews are listed in the following table.
      - ``index_select`` chooses the final indices against the final
        endpoints after the loop. The BC1 swap follows it.
      - Testbench run ``degenerate`` holds a block whose third solve moves an
-       endpoint, compared bit-exactly with the model.
+       endpoint, compared bit-exactly with the model. Passes (run F3).
    * - R3
      - serious
      - Level 4 read with clamped addressing weights its texels 1:3:3:9.
      - Level 4 is read with wrap addressing, every texel four times.
        Level 5 is read sixteen times.
      - Testbench run ``degenerate`` holds a tile with four distinct level-4
-       texels.
+       texels. Passes (run F3).
    * - R4
      - serious
      - One window across all slices read 2,197 cycles for a slice that needs
        2,400.
      - The figure is the largest per-slice mean interval between tile
        completions, first tile left out, at least four tiles per slice.
-     - Testbench run ``workload`` prints the figure. A run with a slowed
-       egress is recorded in the run table.
+     - Testbench run ``workload`` prints 2,088 (run F1). With the egress
+       ready one cycle in four it printed 2,894, above the 2,200 limit
+       (run F5).
    * - R5
      - serious
      - Counters on ``ctrl_clk`` missed one-cycle core events.
      - Counters and sticky flags live on ``core_clk`` and are read from the
        control domain. A core reset clears them.
      - Testbench run ``backpressure`` compares the counters with the blocks
-       sent.
+       sent, at exactly the read edge that the datasheet states. Passes
+       (run F3).
    * - R6
      - serious
      - A registered ready stayed high through the edge after a reset was
@@ -76,14 +78,16 @@ The findings of both reviews are listed in the following table.
      - Reset assertion and release are both synchronized, so every port
        handshake changes only at a clock edge and is forced low by the
        synchronized reset (see R14).
-     - Testbench runs ``reset_core``, ``reset_ctrl`` and ``reset_both``.
+     - Testbench runs ``reset_core``, ``reset_ctrl`` and ``reset_both``
+       pass (run F3).
    * - R7
      - serious
      - Registered valid and ready across a boundary formed a two-cycle loop
        that lost a block when the merge tree was full.
      - Every link across a slice boundary or a top pipeline stage is
        credit-based with round-trip buffers.
-     - Testbench run ``backpressure`` checks every block once.
+     - Testbench run ``backpressure`` checks every block once through a
+       stall of 5,800 cycles. Passes (run F3).
    * - R8
      - serious
      - 10 um channels carried about 480 nets against 481 tracks.
@@ -96,7 +100,9 @@ The findings of both reviews are listed in the following table.
        2,436 cycles.
      - Every multiply wider than 8x8 takes two stages. The solve fits 8
        cycles with a normalized reciprocal and three multipliers.
-     - Placed slow-corner timing of the slice and the workload figure.
+     - Placed slice at the slow corner, +62.5 ps (run S1). Loop of exactly
+       24 cycles with a 9-cycle solve on two multipliers, workload figure
+       2,088 (run F1).
    * - R10
      - serious
      - The IR split of 1.0% and 2.0% did not match measured drops.
@@ -107,12 +113,14 @@ The findings of both reviews are listed in the following table.
      - minor
      - The slice outline did not follow from its own inputs.
      - Outline derived from the measured area at 52% utilization.
-     - Floorplan check script at the slice.
+     - Outline 158.9 x 172.8 um from the measured area at 51.9%, checked
+       by the floorplan script (run S1).
    * - R12
      - minor
      - Level stores hid 47 um of the tile buffers' pin edge.
      - A corridor of at least 12 um in front of the tile buffers' pin edge.
-     - Floorplan check script and the slice congestion map.
+     - A 14 um corridor, held by the floorplan script (run S1). The
+       congestion map is not made yet.
    * - R13
      - serious
      - Port registers balanced to the slices launch about 340 ps late. The
@@ -129,11 +137,15 @@ The findings of both reviews are listed in the following table.
      - Both resets are synchronized on assertion and on release. Functional
        resets and port gating come from the registered output, and the
        latency is part of the specified reset behaviour.
-     - Testbench runs ``reset_core`` and ``reset_ctrl``.
+     - Testbench runs ``reset_core`` and ``reset_ctrl`` pass, with the
+       handshake edges checked (run F3).
    * - R15
      - serious
      - A merge node granting per beat joined the low half of one slice's
        block to the low half of another's.
      - Arbitration is per block. A node holds its grant from the first beat
        until the second has passed, and credits count whole blocks.
-     - Testbench run ``backpressure``.
+     - Per-block grants are built into ``egress_merge``. Testbench run
+       ``backpressure`` compares every block whole (run F3). A slice always
+       sends its two beats back to back, so a gap between beats cannot be
+       made from the ports.

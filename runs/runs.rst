@@ -83,6 +83,13 @@ The function runs of the sign-off command are listed below.
      - 6564b95
      - bench, mutants
      - 21 of 30 caught, 15 of 20 in control logic (fail, listed as open)
+   * - F5
+     - bcenc_top
+     - b98e4f1
+     - workload run with the egress ready one cycle in four, built by hand
+       from the sign-off bench command
+     - ``FIGURE slice_tile_cycles 2894``, above the 2,200 limit, so the
+       figure catches a slow egress (the always-ready run prints 2,088)
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst`` and ``mutants_01.rst`` in this folder.
