@@ -362,12 +362,12 @@ color1 with all indices 0.
 
 ``core_rst_n`` is sampled at ``core_clk`` edges and passed through a
 two-stage synchronizer. Let P be the first edge at which the port is sampled
-low. ``ingress_ready`` and ``egress_valid`` are low from just after edge P + 1.
-A transfer at edge P + 1 or earlier is a normal transfer for the port. Every
-tile not yet completed at the egress, including a tile received in part, is
-discarded together with all of its blocks, and the copy engine must send
-such tiles again. The counters, PENDING and the core error flags read as 0
-from the first read executed at edge P + 3 or later.
+low. ``ingress_ready`` and ``egress_valid`` are low from just after edge
+P + 2. A transfer at edge P + 2 or earlier is a normal transfer for the
+port. Every tile not completed at the egress by edge P + 2, including a tile
+received in part, is discarded together with all of its blocks, and the copy
+engine must send such tiles again. The counters, PENDING and the core error
+flags read as 0 from the first read executed at edge P + 4 or later.
 
 Let Q be the first edge at which the port is sampled high again. The logic
 runs from edge Q + 2. ``ingress_ready`` rises just after edge Q + 2 if ENABLE
@@ -376,11 +376,11 @@ at edge Q + 3. The next tile is tile 0 for the dealing order and goes to
 slice 0, and each slice starts with two free tile buffers.
 
 ``core_rst_n`` must be sampled low at no fewer than 3 consecutive
-``core_clk`` edges. The slices enter reset two edges after the rest of the
-block, and a beat or credit that a slice sends at its last active edge
-reaches the top one edge later. Three cycles keep the top in reset until
-that edge, so it is discarded. A shorter reset can leave part of a block in
-the merge tree.
+``core_clk`` edges. The slices enter reset two edges after the ingress
+stages and the merge tree, and a beat or credit that a slice sends at its
+last active edge reaches them one edge later. Three cycles keep them in
+reset until that edge, so it is discarded. A shorter reset can leave part of
+a block in the merge tree.
 
 7.2 Control reset
 -----------------
@@ -444,8 +444,12 @@ Write of 1 to AXI_ERROR executed with an access The flag stays set
 that returns SLVERR at the same edge
 Counter or STATUS read executed at edge E       The value includes every
                                                 transfer at the ports at a
-                                                core edge up to E - 2 and
+                                                core edge up to E - 3 and
                                                 none later
+Read of ERROR executed at edge E                LAST_EARLY and LAST_MISSING
+                                                include every beat accepted
+                                                at a core edge up to E - 2
+                                                and none later
 Blocks of one tile                              Level order 0 to 5, raster
                                                 order inside a level
 Tiles dealt to one slice                        All blocks of a tile leave

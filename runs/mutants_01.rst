@@ -30,8 +30,8 @@ and no core reset discarded queued tiles that were then sent again. The
 bench gained a tile that covers all 79 reachable table entries, a tile that
 puts every code of every channel on a rounding edge, a stall of 5,800
 cycles and a reset that discards and resends whole tiles. Counter reads are
-now checked at exactly edge E - 2 and core resets run at the 3-cycle minimum,
-both as the interface datasheet states. The RTL was not changed.
+now checked at exactly the edge that the interface datasheet states, and core
+resets run at the 3-cycle minimum. The RTL was not changed.
 
 3 Result
 ========

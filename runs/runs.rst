@@ -48,6 +48,16 @@ the figure.
      - \-
      - \-
      - 521.9 x 583.3 um, 75%
+   * - T2
+     - bcenc_top
+     - see record
+     - placement
+     - -75.9
+     - -154.6
+     - +53.4 (ideal clock)
+     - \-
+     - \-
+     - 521.9 x 583.3 um, 75%
 
 2 Function runs
 ===============
@@ -90,6 +100,17 @@ The function runs of the sign-off command are listed below.
        from the sign-off bench command
      - ``FIGURE slice_tile_cycles 2894``, above the 2,200 limit, so the
        figure catches a slow egress (the always-ready run prints 2,088)
+   * - F6
+     - bcenc_top
+     - see T2
+     - lock, design, bench, mutants
+     - Bench passes. 22 of 30 caught, 14 of 20 in control logic (listed as
+       open)
+   * - F7
+     - bcenc_slice
+     - see T2
+     - bench, mutants
+     - Bench passes. Mutants pass (two survivors)
 
 Records of the runs that decided something are ``slice_place_01.rst``,
-``top_place_01.rst`` and ``mutants_01.rst`` in this folder.
+``top_place_01.rst``, ``top_place_02.rst`` and ``mutants_01.rst`` in this folder.

@@ -436,7 +436,7 @@ module bcenc_tb;
   function automatic bit core_quiet(longint edge_number);
     if (core_reset_bypassed)
       return edge_number >= core_reset_first && edge_number < core_reset_last;
-    return edge_number >= core_reset_first + 2 && edge_number <= core_reset_last + 2;
+    return edge_number >= core_reset_first + 3 && edge_number <= core_reset_last + 2;
   endfunction
 
   function automatic bit core_in_reset(longint edge_number);
@@ -552,7 +552,7 @@ module bcenc_tb;
       flag_last_missing = 1'b0;
     flag_last_early   |= previous_early_event;
     flag_last_missing |= previous_missing_event;
-    if (core_in_reset(edge_number - 1)) begin
+    if (edge_number - 1 >= core_reset_first + (core_reset_bypassed ? 1 : 2) && edge_number - 1 <= core_reset_last + 2) begin
       flag_last_early   = 1'b0;
       flag_last_missing = 1'b0;
     end
@@ -566,7 +566,7 @@ module bcenc_tb;
       count_blocks_out = 0;
       count_pending    = 0;
     end
-    if (monitor_enabled && edge_number == core_reset_first + 1) begin
+    if (monitor_enabled && edge_number == core_reset_first + 2) begin
       lose_tiles_in_flight();
       clear_slices();
       if (send_beat != 0) begin
@@ -665,7 +665,8 @@ module bcenc_tb;
   // A core-domain value read at edge E is the state after edge E - 2
   function automatic void read_register(logic [11:0] address, longint edge_number, output logic [31:0] data,
                                         output logic [1:0] response, output bit slices);
-    int slot = int'((edge_number - 2) % longint'(HISTORY));
+    int slot = int'((edge_number - 3) % longint'(HISTORY));
+    int flag_slot = int'((edge_number - 2) % longint'(HISTORY));
     response = RESPONSE_OKAY;
     slices   = 1'b0;
     data     = '0;
@@ -680,7 +681,7 @@ module bcenc_tb;
       ADDRESS_TILES_IN:   data = history_tiles_in[slot];
       ADDRESS_TILES_OUT:  data = history_tiles_out[slot];
       ADDRESS_BLOCKS_OUT: data = history_blocks_out[slot];
-      ADDRESS_ERROR:      data = {29'b0, model_axi_error, history_missing[slot], history_early[slot]};
+      ADDRESS_ERROR:      data = {29'b0, model_axi_error, history_missing[flag_slot], history_early[flag_slot]};
       default:            response = RESPONSE_ERROR;
     endcase
   endfunction
@@ -1140,30 +1141,53 @@ module bcenc_tb;
     read_all_registers();
   endtask
 
-  // CONTROL is written after each first beat, so formats alternate by tile
+  // CONTROL is written after each first beat, so formats alternate by tile.
+  // The pattern also flips at every round of the slices, so that the tiles
+  // of one slice alternate as well.
   task automatic alternate_formats();
     for (int entry = 1; entry < entry_count; entry++) begin
       while (deal_count < entry)
         core_cycles(1);
-      set_control(ENABLE | (entry % 2 == 0 ? FORMAT_BC3 : 2'b00));
+      set_control(ENABLE | ((entry + entry / slice_count) % 2 == 0 ? FORMAT_BC3 : 2'b00));
     end
   endtask
 
-  // The stall outlasts the time every slice needs to fill its block queue,
-  // about 130 blocks after its first tile arrives. A slice's third tile
-  // then waits in its tile buffer while tiles of the other format start.
+  function automatic int slice_blocks(int s);
+    int count = 0;
+    for (int e = 0; e < entry_count; e++)
+      if (entry_slice[e] == s && entry_state[e] != LOST)
+        count += entry_next[e];
+    return count;
+  endfunction
+
+  // The stall starts once the second last slice has sent ten blocks. Every
+  // slice but the last can then still free its second tile's buffer before
+  // its queue fills, and the last slice cannot. The ingress deals every other
+  // slice a fourth tile and then waits on the last slice, whose third tile
+  // stays in its buffer until its fourth tile, of the other format, arrives.
   task automatic run_backpressure();
-    cycle_limit = 18000;
+    int waited = 0;
+    cycle_limit = 20000;
     set_control(ENABLE | FORMAT_BC3);
-    schedule_general(3 * slice_count + 1, 3);
+    schedule_general(4 * slice_count, 3);
     start_background(150);
     fork
       alternate_formats();
     join_none
-    ready_mode   = READY_LOW;
+    ready_mode   = READY_ALWAYS;
     send_enabled = 1'b1;
-    core_cycles(5800);
-    $display("backpressure: %0d tiles taken during the stall", deal_count);
+    while (slice_blocks(slice_count - 2) < 10)
+      core_cycles(1);
+
+    // Stall until the fourth tile of the second last slice is in
+    ready_mode = READY_LOW;
+    while (deal_count < 4 * slice_count - 1 && waited < 8000) begin
+      core_cycles(16);
+      waited += 16;
+    end
+    core_cycles(600);
+    $display("backpressure: %0d tiles taken during the stall of %0d cycles", deal_count, waited + 600);
+
     ready_mode = READY_ALWAYS;
     core_cycles(1000);
     ready_mode    = READY_RANDOM;

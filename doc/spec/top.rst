@@ -27,7 +27,7 @@ ingress_stage      One register stage of the broadcast bus and of the credits
 egress_merge       Two-input merge node with per-block grants and credits
 egress_output      Block assembly, egress port registers, egress events
 control_regs       AXI4-Lite slave and register file
-event_counters     Tile and block counters, PENDING, LAST_EARLY and
+event_counters     Tile and block counters, PENDING, BUSY, LAST_EARLY and
                    LAST_MISSING
 ================== ============================================================
 
@@ -47,7 +47,7 @@ From              To                Bits  Purpose
 ================= ================= ===== ========================================
 CONTROL register  dealer shadows    2     ENABLE and FORMAT into the core
 error_clear       event_counters    2     Write-one-to-clear of the core flags
-event_counters    read data         67    Counters, PENDING and core flags
+event_counters    read data         115   Counters, PENDING, BUSY and core flags
 ================= ================= ===== ========================================
 
 CONTROL reaches the core through two shadow flops in the dealer that load
@@ -61,10 +61,13 @@ one control period, so the core sees it at two edges. ``event_counters``
 keeps a delayed copy and applies the clear at the first of the two edges only.
 An error at the second edge therefore stays set.
 
-Counters are read straight from their core flops into the read data
-register. All bits are taken at one edge, so a read never mixes two counts.
-A port event is registered once in the unit that sees it and counted at the
-next edge, so a read executed at edge E includes the events up to E - 2.
+Counters, PENDING and BUSY are read straight from their core flops into the
+read data register, and no arithmetic lies on the path. All bits are taken
+at one edge, so a read never mixes two counts. A port event is registered in
+the unit that sees it and again beside the counters, and it is counted at
+the edge after that, so a read executed at edge E includes the events up to
+E - 3. The error flags take the event without the second register, so a
+read at edge E shows the beats up to E - 2.
 
 3. Ingress
 ==========
@@ -72,23 +75,32 @@ next edge, so a read executed at edge E includes the events up to E - 2.
 3.1 Dealing
 -----------
 
-The dealer's port registers are the root of the broadcast bus. An accepted
-beat loads the 128-bit data register and a one-hot valid for the slice that
-owns the tile. The tile tag and format registers load only with the first
-beat, so they stay constant for the tile. ``bus_last`` comes from the
-dealer's own beat count, and ``ingress_last`` is only compared with it.
+Every ingress input goes straight into a port register of the dealer, and
+these registers are the root of the broadcast bus. An accepted beat loads
+the data, last and tag registers, with the FORMAT shadow beside them, and
+sets a flag that a beat is held. The bus valid of the slice that owns the
+tile is this flag decoded with the slice pointer. The tag and format travel
+with every beat, because a slice samples them with the first beat only.
+``bus_last`` comes from the dealer's own beat count, and ``ingress_last`` is
+only compared with it.
 
-The dealer keeps a beat count (0 to 255) and a slice pointer that advances
-after the 256th beat and wraps at ``SLICE_COUNT``. Each slice has a credit
-count, 2 after reset. The first beat of a tile takes one credit of its slice,
-and a ``tile_credit`` pulse returns one.
+The dealer keeps a beat count (0 to 255) with registered first and final
+flags, and a slice pointer that advances after the 256th beat and wraps at
+``SLICE_COUNT``. Each slice has a credit count, 2 after reset. The first beat
+of a tile takes one credit of its slice, and a ``tile_credit`` pulse returns
+one. The count, the pointer and the credits take a held beat into account at
+the edge after it was accepted. A beat accepted at edge T is on the bus, and
+its events are raised, in the cycle after T.
 
 3.2 Ready
 ---------
 
 ``ingress_ready`` is a register. The next value is prepared for both
 outcomes of the current cycle, and the late ``ingress_valid`` only chooses
-between them, as below.
+between them, as below. The beat offered in the current cycle follows the
+held beat, so its position in the tile, its slice and the free credits are
+worked out from the count, the pointer and the credits together with the
+held beat.
 
 ============================== ===============================================
 Case                           Next ingress_ready
@@ -215,7 +227,8 @@ egress rate under back-pressure.
 ``egress_output`` assembles the two beats in one of two entries. A complete
 entry moves into the port register when the register is empty or being
 read in the same cycle, and that move returns the credit. ``egress_valid``
-is the port register's valid flag gated by the synchronized core reset.
+is the port register's valid flag gated by a registered copy of the
+synchronized core reset (section 7).
 The data, level, block and tag outputs come straight from the port
 register, which holds its value until the transfer.
 
@@ -238,12 +251,24 @@ of its own clear keeps it set.
 6. Event Counters
 =================
 
-TILES_IN, TILES_OUT and BLOCKS_OUT count registered event pulses, each
-behind its own clock gate. A counter is kept as two 16-bit halves. The flag
-that carries into the upper half is computed one event ahead, so both halves
-change at the same edge and the carry chain is only 16 bits long. PENDING is
-the difference between a 16-bit count of blocks due (87 for each first beat)
-and the low half of BLOCKS_OUT, and BUSY is PENDING not equal to 0.
+The event pulses from the dealer and the egress output are registered
+beside the counters before any arithmetic uses them. TILES_IN, TILES_OUT and
+BLOCKS_OUT each sit behind their own clock gate and are kept as four bytes.
+A registered flag per byte records that the byte holds 0xFF, and a byte
+counts when the flags of all lower bytes are set. Every byte changes at the
+same edge, and no add is longer than eight bits.
+
+PENDING is a counter of its own. The low byte adds 87, 86, 0xFF or 0 for a
+first beat, both events, a block or neither. Its carry or borrow is decoded
+from the low byte's value (at least 169 for 87, at least 170 for 86, 0 for a
+block alone). The high byte keeps its value plus one and minus one in
+registers beside it, so the carry only selects between registers. BUSY is a
+register that is set by a first beat and cleared by a block alone when
+PENDING is 1, which equals PENDING not equal to 0 because PENDING never
+wraps.
+
+The flag registers LAST_EARLY and LAST_MISSING take the dealer's events
+directly, because they only OR them in.
 
 7. Resets
 =========
@@ -253,14 +278,28 @@ passes one register per slice, placed beside the slice, and one register
 inside the slice. The top's core logic is therefore reset two edges before
 the slice units, and it is released two edges before them.
 
+The ingress dealer and the egress output gate their port handshake with a
+registered copy of the synchronized core reset, kept beside the port
+register, so that the gate does not wait for the reset's fanout tree. The
+copy falls one edge after the synchronized reset. These two units are held
+in reset only while both are low, so a transfer at the last edge before the
+gate closes is handled normally, and after the reset they run from the same
+edge as the rest of the top. In test mode the gate takes the reset port
+directly, like the synchronizer.
+
 For a core reset first sampled low at edge P and held for N samples, the top
-is in reset at edges P + 2 to P + N + 1 and the slice units at P + 4 to
-P + N + 3. A slice acts for the last time at edge P + 3, and what it sends
-then reaches a top register at P + 4. With N at least 3 the top is still in
-reset at that edge and discards it. This holds because the slice resets its
-own output valid and credit registers. On release the top sends a slice
-nothing before the slice's units run, because the first beat after the
-reset reaches a slice input register at edge Q + 5 at the earliest.
+is in reset at edges P + 2 to P + N + 1, except the dealer and the egress
+output, which are in reset at edges P + 3 to P + N + 1. Their port gates are
+closed from just after edge P + 2 to just after edge P + N + 2. The event
+counters sit at the far corner from the synchronizer, so they take a
+registered copy of their own and are in reset at edges P + 3 to P + N + 2.
+The slice units are in reset at P + 4 to P + N + 3. A slice acts for the
+last time at edge P + 3, and what it sends then reaches a top register at
+P + 4. With N at least 3 the top is still in reset at that edge and discards
+it. This holds because the slice resets its own output valid and credit
+registers. On release the top sends a slice nothing before the slice's units
+run, because the first beat after the reset reaches a slice input register
+at edge Q + 5 at the earliest.
 
 The control domain needs one reset cycle. All of its registers reset at
 one edge, and the core keeps no state that depends on the control slave.
@@ -269,16 +308,17 @@ one edge, and the core keeps no state that depends on the control slave.
 =======================
 
 ``scan_enable`` drives the test enable of every clock gate and goes to every
-slice. ``test_mode`` reaches only the two reset synchronizers. The top's own
-four chains use the highest four bits of ``scan_in`` and ``scan_out``, and
-``scan_out`` is tied to 0 in the RTL until the flow stitches the chains.
+slice. ``test_mode`` reaches only the two reset synchronizers and the reset
+copies of the dealer, the egress output and the event counters. The top's
+own four chains use the highest four bits of ``scan_in`` and ``scan_out``,
+and ``scan_out`` is tied to 0 in the RTL until the flow stitches the chains.
 
 The gated register groups are listed below.
 
 ================== ==================================================== =======
 Unit               Register group                                       Gates
 ================== ==================================================== =======
-ingress_dealer     Bus data and last                                    1
+ingress_dealer     Port registers (data, last, tag and format)          1
 ingress_stage      Bus data, last, tag and format                       1
 egress_merge       Each entry half, output register                     2n + 1
 egress_output      Each entry half, port register                       5
@@ -296,19 +336,20 @@ Each unit was synthesized alone with Yosys for ASAP7 (RVT and LVT, slow
 corner) and timed in OpenSTA at 943 ps without wires, with inputs arriving
 at the clock edge. That synthesis does not buffer high-fanout nets, so the
 same netlists were also timed after OpenROAD ``repair_design`` with a
-fanout limit of 12. The results are below.
+fanout limit of 12, except the units marked as not rerun. The results are
+below.
 
 =============================== ======= ============== ====================
 Unit                            Cells   Arrival (ps)   Arrival after fanout
                                                        repair (ps)
 =============================== ======= ============== ====================
-ingress_dealer (8 slices)       559     489            417
+ingress_dealer (8 slices)       513     381            Not rerun
 ingress_stage (3 slices)        312     87             40
 egress_merge, leaf (4 and 4)    2,557   1,416          532
 egress_merge, upper (2 and 2)   1,715   1,540          436
-egress_output                   971     1,793          265
-control_regs                    292     346            355
-event_counters                  643     500            644
+egress_output                   978     2,071          Not rerun
+control_regs                    290     332            Not rerun
+event_counters                  734     597            Not rerun
 =============================== ======= ============== ====================
 
 The merge node and egress output exceed 650 ps only through the select of

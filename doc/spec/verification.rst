@@ -145,11 +145,12 @@ logic. The checks are listed below.
      - A model of the slave's holding registers predicts every ready, every
        response and its timing, every read value and every response code
    * - Counters and flags
-     - A core-domain read executed at edge E returns the state after edge
-       E - 2, rebuilt from the port transfers. A clear of LAST_EARLY or
-       LAST_MISSING executed at edge E removes the events of edge E - 1 and
-       earlier. A core reset first sampled at edge P leaves the state after
-       edge P intact and clears it from edge P + 1
+     - A counter or STATUS read executed at edge E returns the state after
+       edge E - 3, and an ERROR read the flags after edge E - 2, rebuilt
+       from the port transfers. A clear of LAST_EARLY or LAST_MISSING
+       executed at edge E removes the events of edge E - 1 and earlier. A
+       core reset first sampled at edge P leaves the state after edge P
+       intact and clears it from edge P + 1
    * - Resets
      - No handshake output is high while its logic is in reset, and each
        port accepts a transfer at the first edge the datasheet allows. In
@@ -188,14 +189,18 @@ and the core edge.
      - Prints ``FIGURE slice_tile_cycles``
      - R1, R4, R9
    * - ``backpressure +seed=1``
-     - 3 x ``SLICE_COUNT`` + 1 tiles, egress held low for 5,800 cycles,
-       then always ready for 1,000 cycles, then ready at random 40%.
-       CONTROL is written after each first beat, so the formats alternate
-       by tile. A counter read every 75 to 225 cycles
-     - Every slice fills its block queue during the stall, and third tiles
-       wait in the tile buffers while tiles of the other format start.
-       Every block once after the stall, counters and PENDING against the
-       blocks sent while the egress drains at full rate
+     - 4 x ``SLICE_COUNT`` tiles. The egress is held low from the tenth
+       block of the second last slice until the fourth tile of that slice
+       has been taken and 600 cycles more, then it is always ready for
+       1,000 cycles and then ready at random 40%. CONTROL is written after
+       each first beat, so the formats alternate by tile and flip at every
+       round of the slices. A counter read every 75 to 225 cycles
+     - Every slice fills its block queue during the stall. Every slice but
+       the last takes its fourth tile during the stall, and the ingress
+       then waits on the last slice, which has no free buffer. Each slice
+       holds two waiting tiles of different format and tag at once. Every
+       block once after the stall, counters and PENDING against the blocks
+       sent while the egress drains at full rate
      - R5, R7, R15
    * - ``gaps +seed=2``
      - ``SLICE_COUNT`` tiles in BC1 with 20 to 50% random ingress gaps,
@@ -261,9 +266,8 @@ and the core edge.
        samples a reset pin low
      - R6, R14
 
-The nine runs take about 68,000 core cycles with eight slices, which
-sign-off measured as 23 to 31 s of simulation, depending on the load of
-the machine.
+The nine runs take about 72,000 core cycles with eight slices, which
+took 26 s of simulation on one thread each.
 
 3 Throughput figure
 ===================
@@ -317,8 +321,12 @@ from it:
   register that loses its reset but is cleared from a reset neighbour one
   edge later passes.
 * A slice that copies the format of a waiting tile again from the bus
-  shows it only when a tile of the other format starts on its broadcast
-  branch meanwhile. The ``backpressure`` run reaches this for six of the
-  eight slices.
+  shows it only when a tile of the other format reaches its broadcast
+  branch while the tile waits. The ``backpressure`` run arranges this on
+  every slice, since each slice takes its fourth tile while its third
+  waits.
+* The bench cannot see when a slice frees a tile buffer, so a tile dealt
+  to a slice without a free buffer shows only through the blocks that it
+  overwrites.
 * ``scan_enable`` stays low, so the test enable of a clock gate is not
   checked.

@@ -90,6 +90,7 @@ module bcenc_top
   logic [31:0]                    tiles_out;
   logic [31:0]                    blocks_out;
   logic [15:0]                    pending;
+  logic                           busy;
   logic [1:0]                     error_flags;
 
   logic [SLICE_COUNT-1:0]         bus_valid;
@@ -188,6 +189,7 @@ module bcenc_top
     .tiles_out   (tiles_out),
     .blocks_out  (blocks_out),
     .pending     (pending),
+    .busy        (busy),
     .error_flags (error_flags)
   );
 
@@ -195,6 +197,7 @@ module bcenc_top
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .scan_enable     (scan_enable),
+    .test_mode       (test_mode),
     .tile_started    (tile_started),
     .tile_received   (tile_received),
     .block_delivered (block_delivered),
@@ -206,6 +209,7 @@ module bcenc_top
     .tiles_out       (tiles_out),
     .blocks_out      (blocks_out),
     .pending         (pending),
+    .busy            (busy),
     .error_flags     (error_flags)
   );
 
@@ -219,6 +223,7 @@ module bcenc_top
     .clk           (core_clk),
     .rst_n         (core_reset_n),
     .scan_enable   (scan_enable),
+    .test_mode     (test_mode),
     .enable        (enable),
     .format        (format),
     .ingress_valid (ingress_valid),
@@ -409,6 +414,7 @@ module bcenc_top
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .scan_enable     (scan_enable),
+    .test_mode       (test_mode),
     .in_valid        (source_valid[SOURCES-1]),
     .in_data         (source_data[SOURCES-1]),
     .in_first        (source_first[SOURCES-1]),

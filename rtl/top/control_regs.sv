@@ -38,6 +38,7 @@ module control_regs #(
   input  logic [31:0] tiles_out,
   input  logic [31:0] blocks_out,
   input  logic [15:0] pending,
+  input  logic        busy,
   input  logic [1:0]  error_flags
 );
 
@@ -166,15 +167,15 @@ module control_regs #(
   // Read execution
   // ==========================================================================
 
-  // Counters and the core flags come straight from core_clk registers. The
-  // path is timed as one core period, and all 32 bits are taken at the same
-  // edge, so a read never mixes two counts.
+  // Counters, PENDING, BUSY and the core flags come straight from core_clk
+  // registers. The path is timed as one core period, and all 32 bits are
+  // taken at the same edge, so a read never mixes two counts.
   always_comb begin
     read_error = 1'b0;
     case (read_address)
       ADDRESS_ID:         read_value = IDENTIFICATION;
       ADDRESS_CONTROL:    read_value = {30'd0, format, enable};
-      ADDRESS_STATUS:     read_value = {pending, 15'd0, pending != 16'd0};
+      ADDRESS_STATUS:     read_value = {pending, 15'd0, busy};
       ADDRESS_SLICES:     read_value = 32'(SLICE_COUNT);
       ADDRESS_TILES_IN:   read_value = tiles_in;
       ADDRESS_TILES_OUT:  read_value = tiles_out;

@@ -8,6 +8,7 @@ module egress_output #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_enable,
+  input  logic         test_mode,
 
   input  logic         in_valid,
   input  logic [63:0]  in_data,
@@ -39,11 +40,31 @@ module egress_output #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
 
+  logic                    reset_copy;
+  logic                    port_reset_n;
+  logic                    unit_reset_n;
+
   logic [24:0]             head_header;
   logic                    port_valid;
   logic                    transfer;
   logic                    load;
   logic                    port_clk;
+
+  // ==========================================================================
+  // Port reset
+  // ==========================================================================
+
+  // The port gate takes a registered copy of the synchronized reset, kept
+  // beside the port, so that egress_valid does not wait for the reset's
+  // fanout tree. The copy falls one edge after the synchronized reset, so
+  // this unit is held in reset only while both are low, and a block taken
+  // while the port was still open is handled normally. Test mode bypasses
+  // the copy as it bypasses the synchronizer.
+  always_ff @(posedge clk)
+    reset_copy <= rst_n;
+
+  assign port_reset_n = test_mode ? rst_n : reset_copy;
+  assign unit_reset_n = rst_n | port_reset_n;
 
   // ==========================================================================
   // Block assembly
@@ -89,7 +110,7 @@ module egress_output #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_reset_n) begin
       low_valid     <= '0;
       high_valid    <= '0;
       write_pointer <= '0;
@@ -111,12 +132,14 @@ module egress_output #(
   // ==========================================================================
 
   // The credit goes back as soon as a block moves into the port register,
-  // so the buffer covers only the trip to the last merge node and back.
+  // so the buffer covers only the trip to the last merge node and back. A
+  // block shown while the gate holds the port closed is cleared by this
+  // unit's reset at the next edge, so the ungated flag is used here.
   assign transfer = port_valid && egress_ready;
   assign load     = low_valid[read_pointer] && high_valid[read_pointer] && (!port_valid || egress_ready);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!unit_reset_n)
       port_valid <= 1'b0;
     else if (load)
       port_valid <= 1'b1;
@@ -140,14 +163,14 @@ module egress_output #(
     egress_block <= head_header[5:0];
   end
 
-  assign egress_valid = port_valid & rst_n;
+  assign egress_valid = port_valid & port_reset_n;
 
   // ==========================================================================
   // Events
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_reset_n) begin
       block_delivered <= 1'b0;
       tile_delivered  <= 1'b0;
     end else begin
