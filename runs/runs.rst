@@ -50,7 +50,7 @@ the figure.
      - 521.9 x 583.3 um, 75%
    * - T2
      - bcenc_top
-     - see record
+     - ade291b
      - placement
      - -75.9
      - -154.6
@@ -102,13 +102,13 @@ The function runs of the sign-off command are listed below.
        figure catches a slow egress (the always-ready run prints 2,088)
    * - F6
      - bcenc_top
-     - see T2
+     - ade291b
      - lock, design, bench, mutants
      - Bench passes. 22 of 30 caught, 14 of 20 in control logic (listed as
        open)
    * - F7
      - bcenc_slice
-     - see T2
+     - ade291b
      - bench, mutants
      - Bench passes. Mutants pass (two survivors)
 

@@ -23,19 +23,19 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 | Target                                   | Specification        | Measured                      | Run     |
 |------------------------------------------|----------------------|-------------------------------|---------|
 | Core clock at SS, 0.63 V, 100 C, OCV     | 943 ps               | slice +62.5 ps after placement, ideal clock | S1 |
-| Top, after placement                     | 943 ps / 1,886 ps    | -206 ps `core_clk`, -468 ps `ctrl_clk` | T1 |
+| Top, after placement                     | 943 ps / 1,886 ps    | -75.9 ps `core_clk`, +512 ps `ctrl_clk`, ideal clock | T2 |
 | Hold, FF corner                          | 8 ps uncertainty     | not run                       |         |
 | `slice_tile_cycles`                      | at most 2,200        | 2,088                         | F1      |
-| Testbench, nine runs                     | pass                 | pass                          | F3      |
-| Mutants, slice                           | 26/30, 14/20         | 28/30, 20/20                  | F3      |
-| Mutants, top                             | 26/30, 14/20         | 21/30, 15/20 (open)           | F4      |
+| Testbench, nine runs                     | pass                 | pass                          | F6      |
+| Mutants, slice                           | 26/30, 14/20         | pass                          | F7      |
+| Mutants, top                             | 26/30, 14/20         | 22/30, 14/20 (open)           | F6      |
 | Slice cells (planned 27,000, ceiling 54,000) | estimate         | 48,991 without scan ties      | S1      |
 | Top cells (planned 12,000, ceiling 24,000)   | estimate         | 20,203 after synthesis, without scan ties | T1 |
 | Slice utilization at start               | 52%                  | 51.9%                         | S1      |
 | Channels between slice columns           | at most 12 um        | 11.7 um                       | T1      |
 | SLVT share of cells                      | at most 35%          | 0% after placement            | S1      |
 | Static IR drop per rail                  | 3% (0.5% + 2.5%)     | not run                       |         |
-| Ingress / egress budget                  | 330 ps (490 / 450 after the ECO) | not timed with a tree |    |
+| Ingress / egress budget                  | 330 ps (490 / 450 after the ECO) | met at 490 / 450 with an ideal clock, +30 ps worst | T2 |
 | AXI4-Lite budget                         | 900 ps of 1,886 ps   | not timed with a tree         |         |
 
 `SLICE_COUNT` is 8. The first synthesis measured 48,991 cells a slice
@@ -48,9 +48,9 @@ specification, section 7, gives the figures.
 
 ## What is open
 
-- The top misses setup after placement in the event counters and the port
-  reset gates (run T1). The RTL fix is under way.
-- The top's mutant figure, 21 of 30 against 26, stands in `signoff/pending`.
+- The top misses setup after placement by 75.9 ps on the block credit from
+  `egress_output` to the last merge node, across the west column (run T2).
+- The top's mutant figure, 22 of 30 against 26, stands in `signoff/pending`.
 - Scan chains are not stitched, and no clock tree, routing, GDS, parasitic
   timing, power or IR drop exists yet at either level. Sign-off has been run
   only for lock, design, bench, mutants and the early constraint checks.
