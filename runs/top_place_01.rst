@@ -43,10 +43,8 @@ path of ``axi_rdata`` takes the counter adders of ``event_counters`` in the
 same control cycle, an ingress event enters the counter adders without a
 register, and the port gate of ``ingress_ready`` takes the synchronized
 reset after its full fanout tree. The next run registers the counter events
-and the read value and gives the port gates their own reset copy.
+and the read value and gives the port gates their own reset copy (run T2).
 
 The eight per-slice reset registers had been merged by synthesis into one,
 which failed the slice resets by up to 567 ps. They are now kept and placed
 beside each slice's reset pin.
-
-The layout picture of this run is ``runs/pictures/bcenc_top_place.png``.
