@@ -85,7 +85,8 @@ The test command, which continuous integration runs, is
 It runs `signoff` on both levels for the lock, the design description, the
 testbench and the mutants, takes the slice through placement, runs
 `signoff --early` on both levels and checks the placed slice against its
-floorplan targets.
+floorplan targets. On a clean clone with an empty HOME it took 21 min 37 s
+(commit 5e81f8a), and the placed slice repeated run S1 exactly (+62.5 ps).
 
 | Target              | Result                                                   |
 |---------------------|----------------------------------------------------------|
