@@ -82,6 +82,26 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after placement"
 
+# Synthesis merges equal register bits (the 5-6-5 expansions of an
+# endpoint, an address held twice) and drops constant ones (sign copies,
+# fixed low bits), so these RTL registers have no flop of their own.
+[[retimed]]
+registers = [
+  "store_address", "release_half",
+  "u_block_fetch.u_encode.g_channel*.groups*", "u_block_fetch.u_encode.g_channel*.threshold*",
+  "u_endpoint_refine.base", "u_index_select.base",
+  "u_endpoint_refine.u_setup.base_inverse", "u_endpoint_refine.u_setup.end_colour",
+  "u_endpoint_refine.u_setup.stored_digits",
+  "u_index_select.u_setup.base_inverse", "u_index_select.u_setup.end_colour",
+  "u_endpoint_refine.g_lane*.u_index.projection*", "u_endpoint_refine.g_lane*.u_index.single",
+  "u_endpoint_refine.g_lane*.u_index.triple",
+  "u_index_select.u_index.single", "u_index_select.u_index.triple",
+  "u_endpoint_refine.u_solver.endpoint_sum0", "u_endpoint_refine.u_solver.endpoint_sum1",
+  "u_endpoint_refine.u_solver.gate_b", "u_endpoint_refine.u_solver.overflow_mask",
+  "u_endpoint_refine.u_solver.shift",
+]
+reason = "synthesis merges equal register bits and removes constant ones"
+
 # ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------

@@ -50,10 +50,8 @@ proc read_corner_libraries {} {
 set hold_margin    10
 set cts_extra_args {}
 
-# Repair on global-route parasitics. At the top, repair_design made no
-# progress in 15 minutes on the detoured nets around the slices, so the top
-# goes to detailed route with the repair of the tree stage.
-set grt_repair [expr {$design ne "bcenc_top"}]
+# Repair on global-route parasitics
+set grt_repair 1
 
 # Hold repair may not spend setup slack. At the top, with setup allowed to
 # suffer, it ran out of buffers (RSZ-0060) on scan paths between gated and

@@ -55,9 +55,146 @@ foreach inst [$block getInsts] {
 puts "block clock pins taken off the tree: [llength $block_clock_pins]"
 
 # ----------------------------------------------------------------------------
+# Corridor trunk of the top
+# ----------------------------------------------------------------------------
+# Between the blocks, wires run only in the band and in the corridors beside
+# the block columns, since a block stops M1 to M6 and M7 runs north-south.
+# A tree built across the blocks drew wires over them, and global route
+# then detoured them by up to 280 ps. So the top's sinks are split into
+# zones: the band near each corridor, and each corridor south and north of
+# the band. Each zone gets a root buffer, fed by a spine buffer of its
+# corridor in the band, and the tree builder grows a tree from each zone
+# root. The zones are balanced against each other and the blocks later.
+set clock_buffer BUFx12_ASAP7_75t_R
+set zone_roots {}
+
+proc box_um {box} {
+  return [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+               [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+}
+
+proc place_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc nearest_index {value centres} {
+  set best 0
+  for {set i 1} {$i < [llength $centres]} {incr i} {
+    if {abs($value - [lindex $centres $i]) < abs($value - [lindex $centres $best])} {
+      set best $i
+    }
+  }
+  return $best
+}
+
+if {[llength $block_clock_pins] > 0} {
+  # Corridors and band from the blocks' outlines
+  lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+  set column_edges {}
+  set row_edges {}
+  foreach iterm $block_clock_pins {
+    lassign [box_um [[$iterm getInst] getBBox]] x0 y0 x1 y1
+    dict set column_edges $x0 $x1
+    dict set row_edges $y0 $y1
+  }
+  set columns [lsort -real [dict keys $column_edges]]
+  set corridors [list [expr {($die_x0 + [lindex $columns 0]) / 2.0}]]
+  for {set i 1} {$i < [llength $columns]} {incr i} {
+    set left_edge [dict get $column_edges [lindex $columns [expr {$i - 1}]]]
+    lappend corridors [expr {($left_edge + [lindex $columns $i]) / 2.0}]
+  }
+  set rows [lsort -real [dict keys $row_edges]]
+  set band_bottom 0
+  set band_top 0
+  for {set i 1} {$i < [llength $rows]} {incr i} {
+    set gap_bottom [dict get $row_edges [lindex $rows [expr {$i - 1}]]]
+    set gap_top [lindex $rows $i]
+    if {$gap_top - $gap_bottom > $band_top - $band_bottom} {
+      set band_bottom $gap_bottom
+      set band_top $gap_top
+    }
+  }
+  set band_y [expr {($band_bottom + $band_top) / 2.0}]
+  puts [format "corridors at x %s um, band from %.1f to %.1f um" \
+    [join [lmap x $corridors {format %.1f $x}] ", "] $band_bottom $band_top]
+
+  # Sinks of core_clk by zone
+  set root_net [[$block findBTerm core_clk] getNet]
+  set zones {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [box_um [$iterm getBBox]] x y
+    set corridor [nearest_index $x $corridors]
+    if {$y >= $band_bottom && $y <= $band_top} {
+      set zone "band_$corridor"
+    } elseif {$y < $band_bottom} {
+      set zone "south_$corridor"
+    } else {
+      set zone "north_$corridor"
+    }
+    dict lappend zones $zone $iterm
+  }
+
+  # Spine in the band, one buffer a corridor
+  set trunk_driver [place_buffer clock_trunk_root $clock_buffer {*}[lrange [box_um [[$block findBTerm core_clk] getBBox]] 0 1]]
+  set trunk_net [new_clock_net clock_trunk]
+  [$trunk_driver findITerm A] connect $root_net
+  [$trunk_driver findITerm Y] connect $trunk_net
+  set spine_nets {}
+  foreach x $corridors {
+    set index [llength $spine_nets]
+    set spine [place_buffer clock_spine_$index $clock_buffer $x $band_y]
+    set spine_net [new_clock_net clock_spine_$index]
+    [$spine findITerm A] connect $trunk_net
+    [$spine findITerm Y] connect $spine_net
+    lappend spine_nets $spine_net
+  }
+
+  # Zone roots at their sinks' centre, held to the corridor outside the band
+  dict for {zone iterms} $zones {
+    set corridor [lindex [split $zone _] 1]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [box_um [$iterm getBBox]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+    if {![string match band_* $zone]} {
+      set x [lindex $corridors $corridor]
+    }
+    set root [place_buffer clock_zone_$zone $clock_buffer $x $y]
+    set zone_net [new_clock_net clock_zone_$zone]
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      set mterm [[$iterm getMTerm] getName]
+      $iterm disconnect
+      [$inst findITerm $mterm] connect $zone_net
+    }
+    [$root findITerm A] connect [lindex $spine_nets $corridor]
+    [$root findITerm Y] connect $zone_net
+    lappend zone_roots $root
+    puts [format "zone %-8s %5d sinks, root at %.1f %.1f um" $zone [llength $iterms] $x $y]
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set clock_buffer BUFx12_ASAP7_75t_R
 # With two corners loaded, the tree builder finds no layout master for the
 # dummy loads that it picks (CTS-0118), so it places none.
 repair_clock_inverters
@@ -144,37 +281,31 @@ foreach entry $sram_clocks {
 }
 
 # ----------------------------------------------------------------------------
-# Branch of the hardened blocks
+# Balance of zones and hardened blocks
 # ----------------------------------------------------------------------------
-# Moves the given loads of a net behind a new buffer placed at the net's
-# driver, which delays them by one buffer.
-proc delay_loads {net loads master name} {
+# Puts a new buffer in front of one input pin, at that pin's cell, which
+# delays that cell alone by one buffer.
+proc delay_pin {iterm master name} {
   set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set load_inst [$iterm getInst]
+  set mterm [[$iterm getMTerm] getName]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set delayed [odb::dbNet_create $block "${name}_net"]
   $delayed setSigType CLOCK
-  foreach iterm $loads {
-    set load_inst [$iterm getInst]
-    set mterm [[$iterm getMTerm] getName]
-    $iterm disconnect
-    [$load_inst findITerm $mterm] connect $delayed
-  }
+  $iterm disconnect
+  [$load_inst findITerm $mterm] connect $delayed
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $delayed
-  set location {0 0}
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    set location [list [$box xMin] [$box yMin]]
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set location [[$iterm getInst] getLocation]
-    }
-  }
-  $inst setLocation {*}$location
+  $inst setLocation {*}[$load_inst getLocation]
   $inst setPlacementStatus PLACED
-  return $delayed
 }
+
+# A little more than the delay of one BUFx4 with one load at the slow
+# corner, as read in the top's clock tree (31 to 36 ps), so that a round
+# falls short rather than over; the loops below measure again after each
+# round.
+set delay_step 36e-12
 
 # Mean latency of a clock at one corner, over the registers or over pins
 proc mean_arrival {clock corner {pins {}}} {
@@ -210,53 +341,131 @@ proc block_insertion_delay {} {
   return [expr {$delay * 1e-12}]
 }
 
+# The zone root above a register: its clock net's drivers are followed up
+# through tree buffers and clock gates.
+proc zone_of {inst zone_of_net} {
+  upvar $zone_of_net cache
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set visited {}
+  while {$net ne "NULL"} {
+    set name [$net getName]
+    if {[dict exists $cache $name]} {
+      set zone [dict get $cache $name]
+      break
+    }
+    lappend visited $name
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} {
+      set zone ""
+      break
+    }
+    if {[string match clock_zone_* [$driver getName]]} {
+      set zone [$driver getName]
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      set zone ""
+      break
+    }
+    set net [$input getNet]
+  }
+  foreach name $visited {
+    dict set cache $name $zone
+  }
+  return $zone
+}
+
+# Mean latency at the slow corner of each zone's registers, by zone root
+proc zone_means {} {
+  set sums {}
+  set cache {}
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all core_clk]} {
+    error "no register of core_clk found"
+  }
+  dict for {pin corners} [dict get $all core_clk] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set zone [zone_of $inst cache]
+    if {$zone eq ""} continue
+    dict lappend sums $zone [dict get $corners SS]
+  }
+  set means {}
+  dict for {zone values} $sums {
+    dict set means $zone [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
 if {[llength $block_clock_pins] > 0} {
-  set root_net [[$block findBTerm core_clk] getNet]
-  set branch_net [delay_loads $root_net {} $clock_buffer block_clock_root]
+  # Each block gets a driver at its clock pin, fed by the spine buffer of
+  # the nearest corridor.
+  set block_drivers {}
+  set index 0
   foreach iterm $block_clock_pins {
-    $iterm connect $branch_net
+    lassign [box_um [$iterm getBBox]] x y
+    set name block_clock_driver_$index
+    set driver [place_buffer $name $clock_buffer $x $y]
+    set driven [new_clock_net "${name}_net"]
+    $iterm connect $driven
+    [$driver findITerm A] connect [lindex $spine_nets [nearest_index $x $corridors]]
+    [$driver findITerm Y] connect $driven
+    lappend block_drivers $driver
+    incr index
   }
   repair_clock_nets
-  set_placement_padding -global -left 1 -right 1
   detailed_placement
   set ::clock_tree_built 1
   read_sdc $func_sdc
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
-  # The blocks' registers must meet the top's registers, so the branch that
-  # is early takes buffers at its start until both agree within tolerance.
+  # Every zone and block must meet the latest of them: the target is read
+  # once, since delay buffers overshoot once legalised. Each early zone or
+  # block takes buffers in front of its root by the slow corner's step, and
+  # later rounds add what is still missing.
   set insertion [block_insertion_delay]
-  set block_pins {}
-  foreach iterm $block_clock_pins {
-    lappend block_pins [get_pins "[[$iterm getInst] getName]/core_clk"]
-  }
-  set tolerance 20e-12
-  for {set index 0} {$index < 40} {incr index} {
-    set registers [mean_arrival core_clk SS]
-    set blocks [expr {[mean_arrival core_clk SS $block_pins] + $insertion}]
-    puts [format "mean clock at the top's registers %.1f ps, inside the blocks %.1f ps" \
-      [expr {$registers * 1e12}] [expr {$blocks * 1e12}]]
-    if {abs($registers - $blocks) < $tolerance} {
-      break
+  set tolerance 15e-12
+  set delays 0
+  set target ""
+  for {set round 0} {$round < 8} {incr round} {
+    set arrivals {}
+    dict for {zone mean} [zone_means] {
+      dict set arrivals [$block findInst $zone] $mean
     }
-    if {$blocks < $registers} {
-      set driver_net [[[$block findInst block_clock_root] findITerm A] getNet]
-      set loads [list [[$block findInst block_clock_root] findITerm A]]
-      delay_loads $driver_net $loads BUFx4_ASAP7_75t_R block_clock_delay_$index
-    } else {
-      set loads {}
-      foreach iterm [$root_net getITerms] {
-        if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "block_clock_root" &&
-            ![string match block_clock_delay_* [[$iterm getInst] getName]]} {
-          lappend loads $iterm
+    foreach driver $block_drivers iterm $block_clock_pins {
+      set pin [get_pins "[[$iterm getInst] getName]/core_clk"]
+      dict set arrivals $driver [expr {[mean_arrival core_clk SS [list $pin]] + $insertion}]
+    }
+    set values [dict values $arrivals]
+    puts [format "round %d: mean clock of zones and blocks %.1f to %.1f ps" $round \
+      [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}$values]
+      puts [format "target clock at the zones' registers and inside the blocks %.1f ps" [expr {$target * 1e12}]]
+    }
+    set changed 0
+    dict for {root arrival} $arrivals {
+      if {$target - $arrival > $tolerance} {
+        set count [expr {max(1, int(($target - $arrival) / $delay_step))}]
+        for {set step 0} {$step < $count} {incr step} {
+          delay_pin [$root findITerm A] BUFx4_ASAP7_75t_R clock_balance_delay_$delays
+          incr delays
         }
+        set changed 1
       }
-      delay_loads $root_net $loads BUFx4_ASAP7_75t_R register_clock_delay_$index
+    }
+    if {!$changed} {
+      break
     }
     detailed_placement
     estimate_parasitics -placement
   }
+  puts "zones and blocks balanced with $delays delay buffers"
 }
 
 # ----------------------------------------------------------------------------
@@ -269,10 +478,11 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # The scan controls are released so that shift paths get hold repair too.
+# The reset bypass stays off for setup repair, since with it on, the reset
+# ports reach the outputs through the bypass mux and their 943 ps bound
+# meets the output budgets (-360 ps at ctrl_rst_n to axi_wready).
 unset_case_analysis [get_ports {scan_enable scan_in*}]
-if {[llength [get_ports -quiet test_mode]] > 0} {
-  unset_case_analysis [get_ports test_mode]
-}
+set test_mode_ports [get_ports -quiet test_mode]
 
 # ----------------------------------------------------------------------------
 # Second clock balanced to the first
@@ -321,7 +531,8 @@ set_placement_padding -global -left 1 -right 1
 if {[llength $balanced_clocks] > 0} {
   lassign $balanced_clocks late_clock early_clock
   set tolerance 15e-12
-  for {set index 0} {$index < 40} {incr index} {
+  set index 0
+  for {set round 0} {$round < 12} {incr round} {
     detailed_placement
     estimate_parasitics -placement
     set difference [expr {[mean_latency $late_clock] - [mean_latency $early_clock]}]
@@ -329,7 +540,14 @@ if {[llength $balanced_clocks] > 0} {
     if {$difference < $tolerance} {
       break
     }
-    delay_root $early_clock BUFx4_ASAP7_75t_R $index
+    # The mean is over both corners, where a buffer adds less than at the
+    # slow corner alone, so a round adds what the slow step gives and the
+    # next round measures again.
+    set count [expr {max(1, int($difference / $delay_step))}]
+    for {set step 0} {$step < $count} {incr step} {
+      delay_root $early_clock BUFx4_ASAP7_75t_R $index
+      incr index
+    }
   }
 }
 detailed_placement
@@ -337,11 +555,19 @@ estimate_parasitics -placement
 
 report_clock_skew > $report_dir/6_cts_skew.rpt
 report_clock_latency > $report_dir/6_cts_latency.rpt
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $report_dir/6_cts_before_repair.rpt
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $report_dir/6_cts_before_repair.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_timing -setup -setup_margin 5 -repair_tns 100
+if {[llength $test_mode_ports] > 0} {
+  unset_case_analysis $test_mode_ports
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+if {[llength $test_mode_ports] > 0} {
+  set_case_analysis 0 $test_mode_ports
+}
 if {[llength $hold_repair_args] > 0} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
 }

@@ -19,10 +19,10 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
 source $platform_dir/setRC.tcl
+# The scan controls are released for repair. The reset bypass stays off
+# for setup repair, as in the tree stage, and on for hold repair.
 unset_case_analysis [get_ports {scan_enable scan_in*}]
-if {[llength [get_ports -quiet test_mode]] > 0} {
-  unset_case_analysis [get_ports test_mode]
-}
+set test_mode_ports [get_ports -quiet test_mode]
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -40,13 +40,25 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
+# At the top, hold repair on these parasitics had not ended after 36
+# minutes on 1,629 endpoints, so the top keeps the hold repair of the tree
+# stage.
+set grt_hold_repair [expr {$design ne "bcenc_top"}]
 if {$grt_repair} {
   set_placement_padding -global -left 1 -right 1
   repair_design
   repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
-  if {[llength $hold_repair_args] > 0} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100
+  if {$grt_hold_repair} {
+    if {[llength $test_mode_ports] > 0} {
+      unset_case_analysis $test_mode_ports
+    }
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+    if {[llength $test_mode_ports] > 0} {
+      set_case_analysis 0 $test_mode_ports
+    }
+    if {[llength $hold_repair_args] > 0} {
+      repair_timing -setup -setup_margin 5 -repair_tns 100
+    }
   }
   global_route -start_incremental
   detailed_placement

@@ -45,6 +45,13 @@ set route_args [list \
   -output_maze $build_dir/8_route_maze.log \
   -drc_report_iter_step 10 \
   -verbose 1]
+
+# The top's router stalled near 8,000 violations in its third pass, so it
+# stops after a bounded number of passes and what is left stands in the
+# DRC report.
+if {$design eq "bcenc_top"} {
+  lappend route_args -droute_end_iter 30
+}
 detailed_route {*}$route_args
 
 # Each antenna repair reroutes the nets it touched.
