@@ -96,7 +96,10 @@ The findings of both reviews are listed in the following table.
      - Top global route without overflow after eleven extra rounds, with
        the layer reserve at 10% (run T3). With the 25% reserve three rounds
        left 9,249 overflowing edges; the congestion map shows the band's
-       west half and the corner as the densest areas.
+       west half and the corner as the densest areas. With the clock tree
+       grown by zones, global route again had no overflow at the 10%
+       reserve (826,631 um of wire, M3 21.6% used), and the south end of
+       the west column stays the densest area (run T4).
    * - R9
      - serious
      - Single-cycle 16x16 multiplies made the solve 12 cycles and the tile
@@ -113,8 +116,9 @@ The findings of both reviews are listed in the following table.
      - Split of 0.5% for the slice and 2.5% for the top. Bumps are modelled
        as points along the M9 straps.
      - Sign-off ``ir`` of the slice fed over its M6 pins: 0.452% (3.16 mV)
-       against 0.5%, passes (run SO1). The top's run is listed in the run
-       table.
+       against 0.5%, passes (run SO1). The top fed at its 204 bump points
+       reads 5.65% on VDD and 5.91% on VSS against 2.5%, worst under slices
+       6 and 7 in the east column, and fails (run SO3).
    * - R11
      - minor
      - The slice outline did not follow from its own inputs.
@@ -137,7 +141,9 @@ The findings of both reviews are listed in the following table.
      - Port registers are given early clock leaves in the base tree, and the
        base tree is accepted only where these paths already meet 490 ps and
        450 ps.
-     - Clock tree of the top. Not built yet.
+     - Open. The top's tree is built (runs T3 and T4), but the port
+       registers take the mean latency of their zones and have no early
+       leaves, so only the base budgets of 330 ps are timed.
    * - R14
      - serious
      - An asynchronously asserted reset gate dropped ``ingress_ready``

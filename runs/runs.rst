@@ -78,6 +78,16 @@ the figure.
      - 0 (10% reserve)
      - 24,930 after the first router pass, 8,343 after the second
      - 523.2 x 583.3 um, 75%
+   * - T4
+     - bcenc_top
+     - 84d57dc and the route settings of this revision
+     - GDS, detailed route stopped after two passes
+     - -148.4 (extracted, flow); -88.5 at global route
+     - -3,302.1
+     - -55.5 (extracted, flow); -59.5 at global route
+     - 0 (10% reserve)
+     - 9,473 router markers
+     - 523.2 x 583.3 um, 75%
 
 2 Function runs
 ===============
@@ -191,8 +201,65 @@ The function runs of the sign-off command are listed below.
      - ``make measure-slice`` on ``final.odb``
      - Pass: 56.6% utilization, SLVT 0.2%, pins on their edges, skew 121.9
        ps at SS
+   * - M3
+     - bcenc_top
+     - this revision
+     - ``make measure-top`` on the routed ``final.odb`` with its SPEF
+     - Pass: channels 11.8 um, 486 pins on their edges, SLVT 0.3%.
+       ``core_clk`` 937.9 to 1,147.9 ps at SS (skew 209.9 ps), 539.5 to
+       710.2 ps at FF; ``ctrl_clk`` within 105.1 ps of ``core_clk`` at SS
+   * - F10
+     - bcenc_top
+     - 9145adc
+     - mutants, tried again with signoff 1.6d
+     - 23 of 30 caught, 15 of 20 in control logic; the check again does not
+       try its equivalence proof at this size (open)
+   * - SO2
+     - bcenc_slice
+     - 9145adc and the ``[[retimed]]`` list of 84d57dc
+     - every check, ``--record``, on the routed slice of run S2
+     - 23 checks pass. With the merged register bits listed, rtl passes
+       all its items but one, which asked for its stale pending row to be
+       removed (done in this revision). Routing, slack and electrical stay
+       open as in SO1
+   * - C3
+     - both
+     - 84d57dc
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - Pass in 1,185 s
+   * - SO3
+     - bcenc_top
+     - this revision, before the AXI4-Lite entries of ``[[allow]]``
+     - every check, ``--record``, on the routed top of run T4
+     - Fail. Structure, electrical, slack, constrained, clocks, IR,
+       routing and LVS fail (``top_route_02.rst``, section 5); design,
+       size, placement, grid, equivalence, rtl, crossings, bench, macros,
+       exceptions, SDC, coverage, power and gate-level simulation pass
+   * - SO4
+     - bcenc_top
+     - this revision
+     - structure, with the AXI4-Lite entries of ``[[allow]]``
+     - Pass, 7 of 7 items
+   * - FT1
+     - bcenc_top
+     - this revision
+     - ``make flat-timing`` on the routed netlists of T4 and S2 with their
+       own parasitics
+     - Fail. Setup -148.4 ps at SS in func; hold -94.0 ps (SS) and -79.6
+       ps (FF) in func, -245.1 ps (SS) and -148.4 ps (FF) in shift; skew
+       259.3 ps at SS
+   * - SF2
+     - bcenc_top
+     - this revision
+     - ``make scan-flush-top`` on the routed netlists
+     - Pass, 36 chains, 101,512 registers, 3,066 shift cycles
+   * - X2
+     - bcenc_top
+     - this revision
+     - ``make xprop`` on the routed netlists
+     - Pass, no unknown port sample in 50 cycles after both resets
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
-``slice_route_01.rst``, ``signoff_slice_01.rst`` and ``top_route_01.rst`` in
-this folder.
+``slice_route_01.rst``, ``signoff_slice_01.rst``, ``top_route_01.rst`` and
+``top_route_02.rst`` in this folder.

@@ -65,6 +65,25 @@ stage  = "layout"
 reason = "scan chains are stitched by the flow after placement"
 
 # ----------------------------------------------------------------------------
+# Register interface
+# ----------------------------------------------------------------------------
+# The registers decode word addresses and hold no bit above [2] that a
+# write reaches, so the byte offset, the upper write data and the strobes
+# of the upper bytes go unread (interface, section 4.1).
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
+          "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+          "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "address bits [1:0] are ignored and no register bit above [2] is writable"
+
+# A response is OKAY (00) or SLVERR (10), so its low bit is always 0.
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the block answers only OKAY and SLVERR"
+
+# ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
 # The table entry depends only on the determinant of the index counts, and

@@ -20,6 +20,20 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Hand-off files
 # ----------------------------------------------------------------------------
+# Verilog readers reject a net that shares its name with an instance, as
+# the clock tree's spine and zone buffers did with their nets, so such nets
+# take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 set physical_only {}

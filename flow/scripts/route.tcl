@@ -46,11 +46,13 @@ set route_args [list \
   -drc_report_iter_step 10 \
   -verbose 1]
 
-# The top's router stalled near 8,000 violations in its third pass, so it
-# stops after a bounded number of passes and what is left stands in the
-# DRC report.
+# The top's router took 27 and 51 minutes for its first two passes on
+# eight threads and then stalled near 8,000 violations. Until the causes
+# are mended it runs on fourteen threads and stops after its first two
+# passes (numbered 0 and 1), and what is left stands in the DRC report.
 if {$design eq "bcenc_top"} {
-  lappend route_args -droute_end_iter 30
+  set_thread_count 14
+  lappend route_args -droute_end_iter 1
 }
 detailed_route {*}$route_args
 

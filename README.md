@@ -11,10 +11,14 @@ holds the AXI4-Lite registers.
 
 ![Routed slice](runs/pictures/bcenc_slice_route.png)
 
-The block is not signed off. The slice runs from RTL to GDS with the
-team's own flow, and the sign-off command has judged it in every check.
-The top runs through global route, and its detailed route had not finished
-at this revision. What is open is listed in `signoff/pending` and below.
+![Routed top](runs/pictures/bcenc_top_route.png)
+
+The block is not signed off. Both levels run from RTL to GDS with the
+team's own flow, and the sign-off command has judged both in every check.
+The top's detailed route stops after two passes with 9,473 router markers,
+most of them in the south end of the west column, so its routing, LVS,
+timing and IR checks fail. What is open is listed in `signoff/pending` and
+below.
 
 ## RTL freeze
 
@@ -25,7 +29,7 @@ freeze are as follows.
 | Item                                 | Value                                        | Run |
 |--------------------------------------|----------------------------------------------|-----|
 | Slice die, from 52% utilization      | 159.2 x 172.8 um (27,518 um2), core 154.9 x 168.5 um | S2, SO1 |
-| Top die                              | 523.2 x 583.3 um, L-shaped with a 161.1 x 224.8 um notch at the north-east (268,924 um2 of L) | T3, M2 |
+| Top die                              | 523.2 x 583.3 um, L-shaped with a 161.1 x 224.8 um notch at the north-east (268,924 um2 of L) | T4, M3 |
 | Die area of the block                | 0.305 mm2 (bounding box), 0.269 mm2 of L     | T3, M2 |
 
 ## Targets and results
@@ -42,10 +46,17 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 | Slice static IR drop                     | at most 0.5%         | 0.452% (3.16 mV)              | SO1     |
 | Slice power, workload at 943 ps          | reported             | 48.7 mW (30.0 mW SRAMs at 3 mW each plus Liberty) | SO1 |
 | Slice clock latency and skew, SS         | reported             | 397 ps, 114 ps                | SO1     |
-| Top setup and hold after the tree, SS/FF | 943 ps / 1,886 ps    | -106.1 ps setup (TNS -1,772 ps), -3.0 ps hold, placement parasitics | T3 |
-| Top setup and hold at global route       | 943 ps / 1,886 ps    | -268.3 ps setup (TNS -109,190 ps), -192.8 ps hold | T3 |
-| Top global route overflow                | none                 | none, with a 10% layer reserve | T3     |
-| Top clock branches                       | balanced             | top registers 730.0 ps, inside the slices 736.6 ps (mean, SS) | T3 |
+| Top setup and hold after the tree, SS/FF | 943 ps / 1,886 ps    | -107.1 ps setup (TNS -119.3 ps), +4.2 ps hold, placement parasitics | T4 |
+| Top setup and hold at global route       | 943 ps / 1,886 ps    | -88.5 ps setup (TNS -105.6 ps), -59.5 ps hold | T4 |
+| Top setup and hold, sign-off             | 943 ps               | -148.4 ps setup at SS (98 endpoints), -41.0 ps hold at FF (617 endpoints) in func (open) | SO3 |
+| Top global route overflow                | none                 | none, with a 10% layer reserve | T4     |
+| Top detailed route                       | no marker            | 9,473 router markers after two passes (open) | T4 |
+| Top static IR drop                       | at most 2.5%         | 5.65% VDD, 5.91% VSS (open)   | SO3     |
+| Top clock branches                       | balanced             | zones and slices within 29.5 ps of each other (mean, SS); `ctrl_clk` within 14.6 ps of `core_clk` | T4 |
+| Top clock latency and skew, routed, SS   | reported             | `core_clk` 937.9 to 1,147.9 ps (skew 209.9 ps) | M3 |
+| Flat timing, both netlists, own parasitics | 943 ps             | -148.4 ps setup at SS; hold -94.0 ps (func, SS) to -245.1 ps (shift, SS) (open) | FT1 |
+| Scan flush of the routed netlists        | every chain          | 36 chains, 101,512 registers, pass at the top; four chains, pass in the slice | SF2, SF1 |
+| Four-state reset run, routed netlists    | no unknown output    | pass                          | X2      |
 | `slice_tile_cycles`                      | at most 2,200        | 2,088                         | SO1     |
 | Testbench, ten runs                      | pass                 | pass at both levels           | SO1, C1 |
 | Coverage, lines and branches             | 90%                  | 100% and 100%, with 354 unreachable table entries excluded | SO1, C1 |
@@ -54,8 +65,7 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 | Slice cells (ceiling 54,000)             | estimate 27,000      | 46,812 logic cells            | SO1     |
 | Slice utilization at start               | 52%                  | 51.9%                         | S2      |
 | Channels between slice columns           | at most 12 um        | 11.8 um                       | M2      |
-| SLVT share of cells                      | at most 35%          | 0.2% of the routed slice (126 of 61,041), 0.9% of the top at global route (338 of 37,089) | M1, M2 |
-| Top clock skew, estimated at global route | reported            | 442.5 ps at SS, 380.6 ps at FF (`core_clk`); `ctrl_clk` within 105.3 ps of `core_clk` | M2 |
+| SLVT share of cells                      | at most 35%          | 0.2% of the routed slice (126 of 61,041), 0.3% of the routed top (102 of 32,947) | M1, M3 |
 
 `SLICE_COUNT` is 8. The first synthesis measured 48,991 cells a slice
 (60,511 with the tie cells that hold the scan pins until stitching) and
@@ -68,31 +78,42 @@ specification, section 7, gives the figures.
 ## What is closed and what is open
 
 Closed at this revision: the slice's setup, DRC, LVS, IR drop, power,
-clocks, constraints, crossings, equivalence with its synthesized netlist,
-gate-level simulation, coverage and mutants (sign-off run SO1), its scan
-flush on the routed netlist (SF1) and its own layout figures (M1), the
-four-state reset run on the synthesized top (X1), and the top's scan
-stitching, clock tree and global route (T3).
+clocks, constraints, crossings, equivalence with its synthesized netlist
+and with the RTL, gate-level simulation, coverage and mutants (sign-off
+runs SO1 and SO2), its scan flush on the routed netlist (SF1) and its own
+layout figures (M1); the top's scan stitching, clock tree, global route and
+GDS (T4), its design, size, placement, grid, equivalence, rtl, crossings,
+bench, macros, exceptions, SDC, coverage, power and gate-level checks
+(SO3), the scan flush and four-state reset run of the routed netlists (SF2,
+X2) and its own layout figures (M3).
 
 Open, with the sign-off misses also in `signoff/pending`:
 
-- The slice's `rtl` check finds no partner in the final netlist for 2,288
-  of the RTL's 11,716 registers, and one register differs. The cause is
-  not found. Equivalence with the synthesized netlist and the bench on both
-  netlists pass.
 - The slice's four `scan_out` ports have no buffer after their gates, one
   input misses hold by 0.23 ps at the fast corner, and one M4 spacing
-  marker is left by the router. The scripted ECO that was to fix the three
-  stopped in the detailed router and is not in the flow.
-- The top's mutant figure is 23 of 30 against 26. The seven survivors change
-  no port.
-- The top misses setup by 268.3 ps and hold by 192.8 ps at its global
-  route, worst in the merge nodes of the band, whose nets detour around the
-  slices. Repair on the routed parasitics made no progress and was taken
-  out of the top's flow. The top's detailed route was still running at
-  this revision, so no routed top, top GDS, top sign-off run of the layout
-  checks, flat timing or top scan flush exists yet (run T3). The top's
-  function checks pass except mutants (run TF1).
+  marker is left where the level1 store sits on the coarse store with no
+  gap. Scan stitching now buffers the scan ports, but the routed slice
+  predates that change. A scripted ECO that added the buffers and 212 hold
+  buffers routed to the same single marker and is not in the flow. The
+  floorplan needs a gap between the two stores.
+- The top's detailed route stops after two passes with 9,473 router
+  markers, two thirds of them in the south end of the west column, where
+  the egress stage, the registers and the counters sit in 20 um. The
+  routing, LVS (294 shorts), slew, setup (-148.4 ps) and hold (-41.0 ps at
+  FF) checks fail with it, and so does flat timing. That corner needs more
+  room in the floorplan (run T4).
+- The top's static IR drop is 5.65% on VDD and 5.91% on VSS against 2.5%,
+  worst in the east column (SO3).
+- The top's port registers spread 64.1 ps from the mean clock against
+  47.2 ps, small zones give clock pins 190 ps of slew at TT, and the slices'
+  scan outputs are unconstrained in shift mode because the slice views are
+  written with scan_enable held at 0 (SO3).
+- The structure check of run SO3 flagged unread AXI4-Lite inputs and the
+  constant low response bits, which the specification defines. They are
+  now listed with their reasons in `signoff/bcenc_top.toml`, and the check
+  passes with them (run SO4), but no full run has judged the top since.
+- The top's mutant figure is 23 of 30 against 26. The seven survivors
+  change no port.
 
 ## Layout of the repository
 
@@ -125,8 +146,9 @@ It runs `signoff` on both levels for the lock, the design description, the
 testbench, coverage and the mutants, takes the slice through placement, runs
 `signoff --early` on both levels and checks the placed slice against its
 floorplan targets. On a clean clone with an empty HOME it took 18 min 19 s
-(run C1, commit a8854d4), and 23 min 33 s while the top was routing on the
-same machine (run C2, commit f3b8448).
+(run C1, commit a8854d4), 23 min 33 s while the top was routing on the
+same machine (run C2, commit f3b8448), and 19 min 45 s (run C3, commit
+84d57dc).
 
 | Target                   | Result                                                  |
 |--------------------------|---------------------------------------------------------|
