@@ -231,10 +231,16 @@ The function runs of the sign-off command are listed below.
      - bcenc_top
      - this revision, before the AXI4-Lite entries of ``[[allow]]``
      - every check, ``--record``, on the routed top of run T4
-     - Fail. Structure, electrical, slack, constrained, clocks, IR,
-       routing and LVS fail (``top_route_02.rst``, section 5); design,
-       size, placement, grid, equivalence, rtl, crossings, bench, macros,
-       exceptions, SDC, coverage, power and gate-level simulation pass
+     - Fail, 18 checks pass. Structure, electrical, slack, constrained,
+       clocks, IR, routing, DRC, LVS and levels fail, mutants open
+       (``top_route_02.rst``, section 5); design, size, placement, grid,
+       equivalence, rtl, crossings, bench, macros, exceptions, SDC,
+       coverage, power and gate-level simulation pass
+   * - C4
+     - both
+     - 7767fb3
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - Pass in 1,215 s
    * - SO4
      - bcenc_top
      - this revision

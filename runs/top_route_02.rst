@@ -149,9 +149,13 @@ misses, each also in ``signoff/pending``::
                  clock-pin slew 189.9 ps at TT against 60 ps
     ir           5.65% on VDD and 5.91% on VSS against 2.5%
     routing      cut shorts, cut spacing and metal spacing from the router's markers
+    drc          13 of 16 deck items on 626 sampled windows, at the router's markers
     lvs          294 shorts
+    levels       the slice's run SO2 read as failed (its stale rtl row)
 
-The unread inputs and constant outputs are the byte offset, the unused
+The run passed 18 checks, took about 54 minutes with eight jobs (the DRC deck
+alone 3,165 s), and read 399.6 mW for the workload. The unread inputs and
+constant outputs are the byte offset, the unused
 write data and strobes, and the low response bits, which the register map
 defines. They are now listed under ``[[allow]]`` with their reasons, and
 the structure check passes with them (run SO4). The scan outputs of the

@@ -16,8 +16,8 @@ holds the AXI4-Lite registers.
 The block is not signed off. Both levels run from RTL to GDS with the
 team's own flow, and the sign-off command has judged both in every check.
 The top's detailed route stops after two passes with 9,473 router markers,
-most of them in the south end of the west column, so its routing, LVS,
-timing and IR checks fail. What is open is listed in `signoff/pending` and
+most of them in the south end of the west column, so its routing, DRC, LVS
+and timing checks fail, and its IR drop is over its limit. What is open is listed in `signoff/pending` and
 below.
 
 ## RTL freeze
@@ -52,6 +52,8 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 | Top global route overflow                | none                 | none, with a 10% layer reserve | T4     |
 | Top detailed route                       | no marker            | 9,473 router markers after two passes (open) | T4 |
 | Top static IR drop                       | at most 2.5%         | 5.65% VDD, 5.91% VSS (open)   | SO3     |
+| Top DRC (kit deck, 626 sampled windows)  | clean                | 13 of 16 items fail, at the router's markers (open) | SO3 |
+| Top power, workload at 943 ps            | reported             | 399.6 mW                      | SO3     |
 | Top clock branches                       | balanced             | zones and slices within 29.5 ps of each other (mean, SS); `ctrl_clk` within 14.6 ps of `core_clk` | T4 |
 | Top clock latency and skew, routed, SS   | reported             | `core_clk` 937.9 to 1,147.9 ps (skew 209.9 ps) | M3 |
 | Flat timing, both netlists, own parasitics | 943 ps             | -148.4 ps setup at SS; hold -94.0 ps (func, SS) to -245.1 ps (shift, SS) (open) | FT1 |
@@ -61,7 +63,7 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 | Testbench, ten runs                      | pass                 | pass at both levels           | SO1, C1 |
 | Coverage, lines and branches             | 90%                  | 100% and 100%, with 354 unreachable table entries excluded | SO1, C1 |
 | Mutants, slice                           | 26/30, 14/20         | 28/30, 20/20                  | SO1     |
-| Mutants, top                             | 26/30, 14/20         | 23/30, 15/20 (open)           | C1      |
+| Mutants, top                             | 26/30, 14/20         | 23/30 (open)                  | SO3, F10 |
 | Slice cells (ceiling 54,000)             | estimate 27,000      | 46,812 logic cells            | SO1     |
 | Slice utilization at start               | 52%                  | 51.9%                         | S2      |
 | Channels between slice columns           | at most 12 um        | 11.8 um                       | M2      |
@@ -99,8 +101,8 @@ Open, with the sign-off misses also in `signoff/pending`:
 - The top's detailed route stops after two passes with 9,473 router
   markers, two thirds of them in the south end of the west column, where
   the egress stage, the registers and the counters sit in 20 um. The
-  routing, LVS (294 shorts), slew, setup (-148.4 ps) and hold (-41.0 ps at
-  FF) checks fail with it, and so does flat timing. That corner needs more
+  routing, DRC, LVS (294 shorts), slew, setup (-148.4 ps) and hold
+  (-41.0 ps at FF) checks fail with it, and so does flat timing. That corner needs more
   room in the floorplan (run T4).
 - The top's static IR drop is 5.65% on VDD and 5.91% on VSS against 2.5%,
   worst in the east column (SO3).
@@ -114,6 +116,9 @@ Open, with the sign-off misses also in `signoff/pending`:
   passes with them (run SO4), but no full run has judged the top since.
 - The top's mutant figure is 23 of 30 against 26. The seven survivors
   change no port.
+- The top's levels check read the slice's run SO2 as failed, since that run
+  still listed the slice's rtl row after the check had passed. The row is
+  removed, and the slice's run has not been repeated since.
 
 ## Layout of the repository
 
