@@ -241,6 +241,12 @@ The function runs of the sign-off command are listed below.
      - 7767fb3
      - ``.ci/run`` on a clean clone with an empty HOME
      - Pass in 1,215 s
+   * - SO5
+     - bcenc_slice
+     - 40e0186
+     - every check, ``--record``, on the routed slice of run S2
+     - Open: 24 checks pass, rtl 7 of 7; routing, slack and electrical open.
+       The top's levels check run after it stays open on the slice's verdict
    * - SO4
      - bcenc_top
      - this revision

@@ -151,7 +151,7 @@ misses, each also in ``signoff/pending``::
     routing      cut shorts, cut spacing and metal spacing from the router's markers
     drc          13 of 16 deck items on 626 sampled windows, at the router's markers
     lvs          294 shorts
-    levels       the slice's run SO2 read as failed (its stale rtl row)
+    levels       the slice's run SO2 read as failed; after SO5 it reads open
 
 The run passed 18 checks, took about 54 minutes with eight jobs (the DRC deck
 alone 3,165 s), and read 399.6 mW for the workload. The unread inputs and

@@ -82,7 +82,7 @@ specification, section 7, gives the figures.
 Closed at this revision: the slice's setup, DRC, LVS, IR drop, power,
 clocks, constraints, crossings, equivalence with its synthesized netlist
 and with the RTL, gate-level simulation, coverage and mutants (sign-off
-runs SO1 and SO2), its scan flush on the routed netlist (SF1) and its own
+runs SO1, SO2 and SO5), its scan flush on the routed netlist (SF1) and its own
 layout figures (M1); the top's scan stitching, clock tree, global route and
 GDS (T4), its design, size, placement, grid, equivalence, rtl, crossings,
 bench, macros, exceptions, SDC, coverage, power and gate-level checks
@@ -116,9 +116,8 @@ Open, with the sign-off misses also in `signoff/pending`:
   passes with them (run SO4), but no full run has judged the top since.
 - The top's mutant figure is 23 of 30 against 26. The seven survivors
   change no port.
-- The top's levels check read the slice's run SO2 as failed, since that run
-  still listed the slice's rtl row after the check had passed. The row is
-  removed, and the slice's run has not been repeated since.
+- The top's levels check fails while the slice's sign-off is open (run
+  SO5: 24 checks pass, routing, slack and electrical open).
 
 ## Layout of the repository
 
