@@ -272,8 +272,9 @@ clock_tree_synthesis \
 # root, small zone and block driver joins the line net that passes it.
 # A BUFx12 driving 90 um of M5 wire and the next buffer gives about 45 ps
 # of slew at the slow corner (Elmore estimate with the platform's clock RC),
-# which keeps every trunk pin under the 60 ps limit with room for detours.
-set trunk_segment 90.0
+# but the routed trunk came nearer the 60 ps limit at the typical corner,
+# so a buffer stands at least every 75 um.
+set trunk_segment 75.0
 
 proc remove_feed {root_net roots} {
   set doomed {}
@@ -491,6 +492,87 @@ foreach entry $sram_clocks {
   [$inst findITerm clk] connect $best
   puts "[$inst getName] clock on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
 }
+
+# ----------------------------------------------------------------------------
+# Port clock gates on shallow branches
+# ----------------------------------------------------------------------------
+# The port clock gates take their enables straight from ingress_valid and
+# egress_ready, whose budgets shrink to 490 and 450 ps of external delay in
+# the late change. The tree builder gave each gate a branch three buffers
+# deep (146 and 153 registers), so that each gate's clock came 250 to
+# 280 ps ahead of its registers and its enable missed by 73 and 158 ps at
+# those budgets on the routed top (run LB1). Each gate's branch is laid
+# again one buffer deep, a buffer for each group of nearby registers, and
+# the balance below then delays the gate itself to its registers' target,
+# which brings the gate's clock later by what the branch no longer takes.
+# With 16 registers a leaf, ten leaf buffers gave the gate's output 86 ps of
+# slew at the slow corner (placement estimate); 24 a leaf takes seven.
+set port_gates       {u_ingress_dealer/u_port_gate/u_icg u_egress_output/u_port_gate/u_icg}
+set port_gate_group  24
+
+# Sink pins and tree buffers below a net
+proc branch_below {net sinks_name buffers_name} {
+  upvar $sinks_name sinks $buffers_name buffers
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        branch_below $out sinks buffers
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+
+foreach name $port_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "no port clock gate $name"
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set buffers {}
+  branch_below $gated sinks buffers
+  foreach inst $buffers {
+    set out [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL"} {
+      odb::dbNet_destroy $out
+    }
+  }
+  # Groups along the longer side of the registers' outline
+  set points [lmap iterm $sinks {
+    lassign [box_um [$iterm getBBox]] x y
+    list $iterm $x $y
+  }]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set groups [expr {int(ceil([llength $points] / double($port_gate_group)))}]
+  set size [expr {int(ceil([llength $points] / double($groups)))}]
+  set gate_name [string map {/ _ . _} $name]
+  for {set index 0} {$index < $groups} {incr index} {
+    set members [lrange $points [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    set x [expr {[tcl::mathop::+ 0.0 {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ 0.0 {*}[lmap point $members {lindex $point 2}]] / [llength $members]}]
+    set buffer [place_buffer port_gate_leaf_${gate_name}_$index $clock_buffer $x $y]
+    set net [new_clock_net port_gate_leaf_${gate_name}_${index}_net]
+    foreach point $members {
+      move_pin [lindex $point 0] $net
+    }
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $gated
+  }
+  puts [format "%s: %d registers on %d leaf buffers, %d tree buffers removed" \
+    $name [llength $sinks] $groups [llength $buffers]]
+}
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Balance of zones and hardened blocks

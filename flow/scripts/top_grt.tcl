@@ -11,6 +11,14 @@ source flow/scripts/backend_settings.tcl
 set_thread_count $thread_count
 file mkdir $report_dir
 
+# Slew repair allows for the routes that hold repair and the detailed
+# router change later, and runs again in each hold pass: run T7 ended this
+# stage with 94 pins over the slew limit (256 at sign-off, run SO8), most
+# on the ingress nets to the slices (up to 400 um, one inverter driving
+# three slices), after the hold buffers and the last full route had moved
+# them.
+set design_repair_args {-slew_margin 20 -max_wire_length 200}
+
 read_db $cts_db
 read_corner_libraries
 set ::clock_tree_built 1
@@ -48,7 +56,7 @@ report_worst_slack -min -digits 1
 # placement. The router takes the changed nets at the end of each pass,
 # and the next pass repairs what the new routes moved.
 proc repair_hold_on_routes {} {
-  global build_dir report_dir hold_margin hold_repair_args test_mode_ports
+  global build_dir report_dir hold_margin hold_repair_args test_mode_ports design_repair_args
   set routed $build_dir/7_grt_routed
   estimate_parasitics -global_routing -spef_file $routed.spef
   global_route -start_incremental
@@ -57,6 +65,7 @@ proc repair_hold_on_routes {} {
     read_spef -corner $corner ${routed}_$corner.spef
     file delete ${routed}_$corner.spef
   }
+  repair_design {*}$design_repair_args
   if {[llength $test_mode_ports] > 0} {
     unset_case_analysis $test_mode_ports
   }
@@ -75,7 +84,7 @@ proc repair_hold_on_routes {} {
 
 if {$grt_repair} {
   set_placement_padding -global -left 1 -right 1
-  repair_design
+  repair_design {*}$design_repair_args
   repair_timing -setup -setup_margin 5 -repair_tns 100
   global_route -start_incremental
   detailed_placement
