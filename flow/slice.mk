@@ -101,7 +101,7 @@ $(SLICE)/8_eco.odb: $(SLICE_STAMP)/eco.sha256
 	  $(SLICE_OPENROAD) -log $(SLICE_LOG)/8_eco_extract.log flow/scripts/extract.tcl > /dev/null
 	env LEVEL=slice $(SLICE_OPENROAD) -log $(SLICE_LOG)/8_eco_clock.log flow/scripts/eco_clock.tcl > /dev/null
 	env LEVEL=slice $(SLICE_OPENROAD) -log $(SLICE_LOG)/8_eco_slew.log flow/scripts/eco_slew.tcl > /dev/null
-	$(RUN) $(SLICE_LOG)/8_eco.time env LEVEL=slice $(SLICE_OPENROAD) -log $(SLICE_LOG)/8_eco.log flow/scripts/eco.tcl > /dev/null
+	$(RUN) $(SLICE_LOG)/8_eco.time env LEVEL=slice $(SLICE_OPENROAD) -log $(SLICE_LOG)/8_eco.log flow/scripts/eco.tcl > $(SLICE_LOG)/8_eco.out
 
 # The database, netlist, parasitics and GDS are written together.
 $(SLICE)/final.gds: $(SLICE_STAMP)/final.sha256

@@ -131,7 +131,7 @@ $(TOP)/8_eco.odb: $(TOP_STAMP)/eco.sha256
 	  $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_extract.log flow/scripts/extract.tcl > /dev/null
 	env LEVEL=top $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_clock.log flow/scripts/eco_clock.tcl > /dev/null
 	env LEVEL=top $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_slew.log flow/scripts/eco_slew.tcl > /dev/null
-	$(RUN) $(TOP_LOG)/8_eco.time env LEVEL=top $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco.log flow/scripts/eco.tcl > /dev/null
+	$(RUN) $(TOP_LOG)/8_eco.time env LEVEL=top $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco.log flow/scripts/eco.tcl > $(TOP_LOG)/8_eco.out
 
 $(TOP)/final.gds: $(TOP_STAMP)/final.sha256
 	$(RUN) $(TOP_LOG)/9_final.time env LEVEL=top $(TOP_OPENROAD) -log $(TOP_LOG)/9_final.log flow/scripts/final.tcl > /dev/null

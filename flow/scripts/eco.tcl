@@ -13,14 +13,20 @@ file mkdir $report_dir
 
 set eco_db $build_dir/8_eco.odb
 
-# The slice's hold margin covers what sign-off and flat timing read worse
-# than this stage. With 10 ps, a slice input read +0.7 ps on the routed
-# slice and -4.4 ps at sign-off, whose extraction gave the fast corner's
-# clock 5 ps less latency at the reference register (run SO7).
+# The slice's hold margin covers what flat timing reads worse than this
+# stage inside a block. Its input ports take 10 ps more, below: with 10 ps
+# for every path, a slice input read +0.7 ps on the routed slice and
+# -4.4 ps at sign-off, whose extraction gave the fast corner's clock 5 ps
+# less latency at the reference register (run SO7). A margin of 20 ps for
+# every path put about 5,000 hold buffers into the routed slice, and its
+# detailed route stopped on a pin that had lost its access (DRT-1231, run
+# S4a).
 if {$design eq "bcenc_top"} {
   set eco_hold_margin 5
+  set eco_input_margin 0
 } else {
-  set eco_hold_margin 20
+  set eco_hold_margin 10
+  set eco_input_margin 10
 }
 
 # Hold is repaired with the fast corner alone. The port constraints take
@@ -41,6 +47,13 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+
+# The inputs' earliest arrival is taken eco_input_margin earlier than the
+# constraints give, for this repair alone.
+if {$eco_input_margin > 0} {
+  set input_ports [get_ports {tile_valid tile_data[*] tile_last tile_tag[*] tile_format block_credit core_rst_n scan_in[*]}]
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$eco_input_margin}] $input_ports
+}
 
 # ----------------------------------------------------------------------------
 # Routed parasitics
@@ -211,9 +224,16 @@ foreach flavour {R L SL} {
 filler_placement $flavoured_fillers
 check_placement -verbose
 
+# The top's router takes as many threads as in the route stage.
+if {$design eq "bcenc_top"} {
+  set_thread_count 14
+}
 detailed_route -output_drc $report_dir/8_eco_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/8_eco_antennas.rpt
 
+# The routed database is kept before the last checks, so that a failed
+# check leaves it to be read.
+write_db $build_dir/8_eco_unchecked.odb
 global_connect
 check_supply_pins
 

@@ -167,6 +167,55 @@ foreach net [$block getNets] {
   }
 }
 
+# The base's hold repair put delay buffers on the stems of ingress_valid and
+# egress_ready, ahead of the fanout to the port clock gates' enables, since
+# at the base budgets those enables had setup slack to spare. At the late
+# budgets they have none, so the stem buffers come out here, ahead of the
+# incremental route, and hold repair below puts delay only on the branches
+# to the registers that need it.
+proc stem_hold_buffers {port} {
+  set found {}
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    if {[string match hold* [$inst getName]] || [string match *hold* [lindex [split [$inst getName] /] end]]} {
+      lappend found [$inst getName]
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $found
+}
+set stem_buffers {}
+foreach port {ingress_valid egress_ready} {
+  lappend stem_buffers {*}[stem_hold_buffers $port]
+}
+if {[llength $stem_buffers] > 0} {
+  # remove_buffers strips every buffer when its names match nothing, so
+  # each name must find its one cell first, whether the timer reads its
+  # slash as a level of hierarchy or as part of the name.
+  set cells {}
+  foreach name $stem_buffers {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      set cell [get_cells -quiet [string map {/ \\/} $name]]
+    }
+    if {[llength $cell] != 1} {
+      error "no single cell named $name"
+    }
+    lappend cells {*}$cell
+  }
+  rsz::remove_buffers_cmd $cells
+}
+note "hold buffers taken off the handshake stems: [llength $stem_buffers] ([join $stem_buffers {, }])"
+
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -351,6 +400,7 @@ timing_summary "pins moved"
 # ----------------------------------------------------------------------------
 # Repair under the late budgets
 # ----------------------------------------------------------------------------
+
 repair_design
 timing_summary "after repair_design"
 # Pin swaps, cloning and buffer removal rewire pins of nets that may be
