@@ -154,7 +154,15 @@ The findings of both reviews are listed in the following table.
        base top (run LB1), the egress outputs keep +184.1 ps at the west
        pins, but ``ingress_ready`` misses by 7.1 ps, and the enables of the
        port clock gates miss by 73.0 ps (``ingress_valid``) and 158.0 ps
-       (``egress_ready``) at SS, so the base tree is not yet accepted.
+       (``egress_ready``) at SS, so the base tree is not yet accepted. The
+       cause is the gates' own branches (three buffers deep, the gates'
+       clocks 250 to 280 ps ahead of their registers) and three hold
+       buffers on the ``egress_ready`` stem. The tree stage now lays each
+       port gate's branch one buffer deep (run G2: the enables gain 29 and
+       10 ps with placement parasitics), and the late change takes the
+       stem's hold buffers out before repair: on the routed top of T7 its
+       port paths reach -0.5 ps setup and +10.8 ps hold before detailed
+       route (run E3).
    * - R14
      - serious
      - An asynchronously asserted reset gate dropped ``ingress_ready``

@@ -52,9 +52,12 @@ set_output_delay {*}$scan_outside -min 0    [all_outputs]
 # Resets
 # ----------------------------------------------------------------------------
 
-# The tester holds both reset ports steady through a shift and changes them
-# only between loads, so no shift edge samples a change on them. The core
-# reset also meets the first stage of its synchronizer, which samples it at
-# an unknown phase in operation; its hold check at the shift clock's mean
-# arrival (-123.9 ps at the slow corner in run SO8) has no meaning there.
+# Both resets are asynchronous inputs, as in the functional mode. The
+# tester holds them steady through a shift and changes them only between
+# loads, so a change on them has one shift period to settle, and no shift
+# edge samples one. The core reset also meets the first stage of its
+# synchronizer, which samples it at an unknown phase in operation; its hold
+# check at the shift clock's mean arrival (-123.9 ps at the slow corner in
+# run SO8) has no meaning there.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {core_rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ctrl_rst_n}]
