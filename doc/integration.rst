@@ -116,8 +116,8 @@ The notch holds a hard placement blockage and an obstruction on every routing
 layer. Signals are routed up to M7, and M8 and M9 carry only the power grid.
 
 The routed top of run T7 holds 6,085.4 um2 of the top's standard cells
-beside its eight slices (run SO8). A slice holds 9,288.5 um2 of standard
-cells and five SRAMs of 5,428.5 um2 in a die of 27,517.7 um2 (run SO7).
+beside its eight slices (run SO8). A slice holds 9,294.4 um2 of standard
+cells and five SRAMs of 5,428.5 um2 in a die of 27,517.7 um2 (run SO11).
 
 Pins stand in name order within each group, on every Nth track of M4 on the
 west edge or of M5 on the south edge (both 0.048 um pitch). The pin groups
@@ -238,10 +238,10 @@ step allows for these masters only, so the real macros must be merged in
 before a full-chip DRC or LVS.
 
 The following figures rest on these models and are estimates: the slice's
-setup slack on paths at SRAM pins (worst slice setup +28.0 ps at SS, run
-SO7), the power of a slice (48.7 mW, run SO7) and of the top (399.9 mW, run
-SO8), the static IR drops of section 4, and the slice's passing DRC and LVS
-(run SO7), which saw the SRAMs empty.
+setup slack on paths at SRAM pins (worst slice setup +27.0 ps at SS, run
+SO11), the power of a slice (48.7 mW, run SO11) and of the top (399.9 mW,
+run SO8), the static IR drops of section 4, and the slice's passing DRC and
+LVS (run SO11), which saw the SRAMs empty.
 
 7. Hand-off Views
 =================
@@ -293,14 +293,13 @@ layout and constraints.
 8. Open Items
 =============
 
-The block is not signed off. The open sign-off items are as follows. The
-slice's figures come from run SO7 on the layout of run S3, and the top's
-from run SO8 on the layout of run T7.
+The top is not signed off; the slice is (SIGNOFF PASS, run SO11 on the
+layout of run S4c). The open sign-off items are as follows. The top's
+figures come from run SO8 on the layout of run T7.
 
 =================  ================================================================
 Item               State
 =================  ================================================================
-Slice slack        Hold misses by 4.4 ps at FF at ``tile_data[50]``
 Top routing        One M2 spacing marker beside slice 4
 Top slack          Setup -45.1 ps at SS, hold -34.4 ps in func, -123.9 ps in shift
 Flat timing        Setup -28.5 ps, hold -36.8 ps in func, -110.8 ps in shift (FT2)
@@ -310,7 +309,8 @@ Late budgets       ``ingress_ready`` -7.1 ps and the port clock-gate enables -73
                    and -158.0 ps at 490 and 450 ps on the routed base (LB1)
 Late change        No run of ``make top-eco`` has finished and ``bcenc_top_eco``
                    has no sign-off run
-Top levels         Fails while the slice's sign-off is open
+Top levels         Failed while the slice's sign-off was open (SO8); not yet
+                   run against the signed slice
 Top mutants        23 of 30 caught against 26, no port sequence shows the rest
 =================  ================================================================
 

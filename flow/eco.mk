@@ -8,7 +8,9 @@ ECO_STAMP   := $(ECO)/stamps
 ECO_REPORTS := $(ECO)/reports
 
 ECO_FUNC_SDC := flow/constraints/bcenc_top_eco.func.sdc
-ECO_THREADS  ?= 4
+# The late change's detailed route covers the whole top, as the route stage's
+# does, and takes a similar number of threads.
+ECO_THREADS  ?= 12
 ECO_OPENROAD  = $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS)
 
 .PHONY: top-eco top-eco-count top-eco-equiv top-eco-clocks top-late-budget top-eco-selftest top-eco-clean

@@ -128,6 +128,37 @@ the figure.
      - 0 (10% reserve)
      - 1 (M2 spacing beside slice 4)
      - 539.1 x 583.3 um, 73%
+   * - S4a
+     - bcenc_slice
+     - 1d03e81 (repair stage), route of S3
+     - repair stage at a 20 ps margin; stopped in detailed route (DRT-1231)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,161 after the second pass
+     - 159.2 x 172.8 um
+   * - S4b, S4c
+     - bcenc_slice
+     - 11dc592 (repair stage), route of S3
+     - GDS; 10 ps margin, 20 ps at the inputs; S4b stopped after its route
+       on an error that was not kept, S4c finished
+     - +27.0 (extracted, sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0
+     - 159.2 x 172.8 um, 57%
+   * - G1, G2
+     - bcenc_top
+     - G1 with a 20 ps hold margin, G2 at 7514994; T7 placement
+     - global route
+     - -35.1 and +2.1 (global route)
+     - -35.1 and 0
+     - +12.8 and +9.1
+     - 0
+     - \-
+     - 539.1 x 583.3 um, 73%
 
 2 Function runs
 ===============
@@ -395,10 +426,29 @@ The function runs of the sign-off command are listed below.
      - ``.ci/run`` on a clean clone with an empty HOME, beside the slice's
        sign-off
      - Pass in 1,270 s
+   * - SO10
+     - bcenc_slice
+     - 11dc592, on the slice of run S4c
+     - every check, ``--record``
+     - Fail on the stale pending row of slack only; setup +27.0 ps, hold
+       +6.6 ps (row removed)
+   * - SO11
+     - bcenc_slice
+     - 11dc592 and the pending rows of this revision, on the slice of S4c
+     - every check, ``--record``
+     - SIGNOFF PASS, 28 checks pass. Setup +27.0 ps, hold +6.6 ps, power
+       48.7 mW
+   * - E3
+     - bcenc_top_eco
+     - 11dc592, on the routed top of run T7
+     - ``eco_late_change.tcl`` to the start of its detailed route
+     - Port paths -0.5 ps setup and +10.8 ps hold at placement estimates,
+       187 cells legalized, clock network unchanged; stopped before
+       detailed route
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
 ``slice_route_01.rst``, ``signoff_slice_01.rst``, ``top_route_01.rst``,
 ``top_route_02.rst``, ``slice_route_02.rst``, ``top_floorplan_03.rst``,
-``top_ir_01.rst``, ``top_route_03.rst`` and ``top_eco_01.rst`` in this
-folder.
+``top_ir_01.rst``, ``top_route_03.rst``, ``top_eco_01.rst``,
+``slice_route_03.rst`` and ``top_route_04.rst`` in this folder.

@@ -1,17 +1,17 @@
 name,figure,value
 bcenc_slice,bench_slice_tile_cycles,2088
-bcenc_slice,cell_area_um2,9288.47
+bcenc_slice,cell_area_um2,9294.44
 bcenc_slice,core_area_um2,26101.9
 bcenc_slice,die_area_um2,27517.7
 bcenc_slice,excepted_endpoints,0
 bcenc_slice,exceptions,3
-bcenc_slice,hold_slack_ns,-0.004367
+bcenc_slice,hold_slack_ns,0.006615
 bcenc_slice,period_ns,0.943
-bcenc_slice,power_mw,48.7096
-bcenc_slice,setup_slack_ns,0.028034
+bcenc_slice,power_mw,48.7257
+bcenc_slice,setup_slack_ns,0.027018
 bcenc_slice,synth_cells,60813
 bcenc_slice,timed_endpoints,47836
-bcenc_slice,wire_length_um,347080
+bcenc_slice,wire_length_um,347121
 bcenc_top,bench_slice_tile_cycles,2088
 bcenc_top,cell_area_um2,6085.4
 bcenc_top,core_area_um2,312005

@@ -11,20 +11,20 @@ holds the AXI4-Lite registers.
 
 ![Routed top](runs/pictures/bcenc_top_route.png)
 
-The block is not signed off. Both levels run from RTL to GDS with the
-team's own flow, and the sign-off command has judged both in every check.
-The slice passes 27 checks and is open on one hold path, which misses by
-4.4 ps at one input (run SO9). The top's detailed route converges to one marker on a
-wider west column (run T7), and its sign-off passes placement, grid, IR
-drop, DRC, LVS, equivalence, crossings, bench, coverage, power and
-gate-level simulation, and misses setup by 45.1 ps, hold by up to 123.9 ps,
-slew at 256 pins, one clock-pin slew and one routing marker (run SO8). The
-late change is scripted as an ECO on the routed top, but no run of it has
-finished, and `bcenc_top_eco` has no sign-off run. What is open is listed
-in `signoff/pending` and below. The layout figures come from the flow of
-commit 8c48091, with the slice's repair stage of commit e6c911c. Later
-commits change records, the gate models of the own checks, the ECO scripts
-and the slice's repair margin, which has not been rebuilt.
+The block is not signed off at the top. Both levels run from RTL to GDS
+with the team's own flow, and the sign-off command has judged both in every
+check. The slice is signed off: SIGNOFF PASS with 28 checks passing on the
+layout of run S4c (run SO11, commit 11dc592). The top's last judged layout
+is that of run T7 (commit 8c48091): its detailed route converges to one
+marker, and its sign-off passes placement, grid, IR drop, DRC, LVS,
+equivalence, crossings, bench, coverage, power and gate-level simulation,
+and misses setup by 45.1 ps, hold by up to 123.9 ps, slew at 256 pins, one
+clock-pin slew and one routing marker (run SO8). The tree, slew-repair and
+late-change scripts of this revision close the causes found there at global
+route and ahead of the late change's route (runs G2 and E3), and have not
+yet reached a routed top. The late change is scripted as an ECO on the
+routed top, but no run of it has finished, and `bcenc_top_eco` has no
+sign-off run. What is open is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -33,13 +33,13 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 
 | Target                                   | Specification        | Measured                      | Run     |
 |------------------------------------------|----------------------|-------------------------------|---------|
-| Slice setup, SS, extracted, OCV 5%       | 943 ps               | +28.0 ps, TNS 0               | SO7     |
-| Slice hold, FF                           | 8 ps uncertainty     | -4.4 ps at one input (open)   | SO7, SO9 |
-| Slice DRC (kit deck), LVS, routing       | clean                | pass, pass, no marker         | SO7     |
-| Slice static IR drop                     | at most 0.5%         | pass                          | SO7     |
-| Slice clock-pin slew, TT                 | at most 60 ps        | pass                          | SO7     |
-| Slice power, workload at 943 ps          | reported             | 48.7 mW                       | SO7     |
-| Slice die area                           | at most 27,600 um2   | 27,518 um2 (159.2 x 172.8 um) | SO7     |
+| Slice setup, SS, extracted, OCV 5%       | 943 ps               | +27.0 ps, TNS 0               | SO11    |
+| Slice hold, FF                           | 8 ps uncertainty     | +6.6 ps                       | SO11    |
+| Slice DRC (kit deck), LVS, routing       | clean                | pass, pass, no marker         | SO11    |
+| Slice static IR drop                     | at most 0.5%         | pass                          | SO11    |
+| Slice clock-pin slew, TT                 | at most 60 ps        | pass                          | SO11    |
+| Slice power, workload at 943 ps          | reported             | 48.7 mW                       | SO11    |
+| Slice die area                           | at most 27,600 um2   | 27,518 um2 (159.2 x 172.8 um) | SO11    |
 | Top setup, sign-off, SS                  | 943 ps               | -45.1 ps at 14 of 19,448 endpoints (open) | SO8 |
 | Top hold, sign-off, func                 | 8 ps uncertainty     | -34.4 ps SS, -20.6 ps FF (open) | SO8   |
 | Top hold, sign-off, shift                | 8 ps uncertainty     | -123.9 ps SS at the core reset synchronizer (open) | SO8 |
@@ -82,9 +82,8 @@ and equivalence proof as make targets and its sign-off configuration in
 
 ## What is closed and what is open
 
-Closed at this revision: the slice's setup, DRC, LVS, routing, IR drop,
-clock slew, power, electrical rules, constraints, crossings, equivalence,
-rtl, gate-level simulation, coverage and mutants (runs SO7 and SO9); the top's
+Closed at this revision: the slice, SIGNOFF PASS in every check (run
+SO11 on the layout of S4c); the top's
 global route without overflow and a detailed route that converges (T7),
 its placement, grid, IR drop (1.24% and 1.34%), DRC on the sampled
 windows, LVS, port-register skew, constraints in both modes, crossings,
@@ -94,10 +93,6 @@ X3) and its own layout figures (M4).
 
 Open, with every miss also in `signoff/pending`:
 
-- Slice hold: one input misses by 4.4 ps at FF. Sign-off's extraction gives
-  the fast clock 5 ps less latency at the reference register than the
-  flow's, and the last repair used a 10 ps margin. The margin is now 20 ps,
-  not yet rebuilt (run S3).
 - Top timing: setup -45.1 ps at 14 endpoints (slice 0 and 6 ingress inputs,
   the egress port gate), hold -34.4 ps in func and -123.9 ps in shift, and
   256 pins over the slew limit on the ingress branches. The repair stage
@@ -114,7 +109,8 @@ Open, with every miss also in `signoff/pending`:
   change in the base. The ECO stage's own run has not finished.
 - Top mutants: 23 of 30 over all modules against 26; the seven survivors
   change no port in any sequence found (run SO8, F11).
-- The top's levels check stays open while the slice's is.
+- The top's levels check was open while the slice's was (run SO8); it has
+  not been run against the signed slice.
 
 ## Layout of the repository
 
