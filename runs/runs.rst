@@ -159,6 +159,17 @@ the figure.
      - 0
      - \-
      - 539.1 x 583.3 um, 73%
+   * - T8
+     - bcenc_top
+     - 11dc592, with the slice of S4c
+     - GDS from the routed database; the repair stage stopped in its route
+       (DRT-1231)
+     - -22.3 (sign-off); +2.0 at global route
+     - -60.2 (flow)
+     - -27.5 (sign-off, SS); +4.0 at global route
+     - 0 (10% reserve)
+     - 0
+     - 539.1 x 583.3 um, 73%
 
 2 Function runs
 ===============
@@ -445,6 +456,25 @@ The function runs of the sign-off command are listed below.
      - Port paths -0.5 ps setup and +10.8 ps hold at placement estimates,
        187 cells legalized, clock network unchanged; stopped before
        detailed route
+   * - SO12
+     - bcenc_top
+     - 11dc592, on the top of run T8
+     - every check, ``--record``, -j 6
+     - Fail on the stale routing row; open: slack (setup -22.3 ps, hold
+       -27.5 ps at SS), electrical (9 slew pins), clocks (7 pins, worst
+       103.6 ps at TT), mutants, levels; see ``top_route_04.rst``
+   * - LB2
+     - bcenc_top
+     - 11dc592, on the top of run T8
+     - ``make top-late-budget``
+     - Fail at SS: ``ingress_valid`` -68.3 ps, ``egress_ready`` -114.6 ps
+       at the port-gate enables; ``ingress_ready`` +2.4 ps, egress outputs
+       +169.5 ps; hold passes
+   * - X4, SF4, M5
+     - both
+     - 11dc592, on the top of T8 and the slice of S4c
+     - ``make xprop scan-flush measure``
+     - Pass
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,

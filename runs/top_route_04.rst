@@ -103,3 +103,97 @@ The first try failed in the incremental route (GRT-0703), since the
 buffers were taken out after it had started, and the second on names that
 the timer did not find; the committed script takes them out before the
 incremental route and finds each cell first.
+
+5 Run T8: the top to GDS with the signed slice
+==============================================
+
+``make top-route top-final`` at 11dc592 (the tree and global-route scripts
+of 7514994), with the views of the slice of run S4c. The slice's views
+changed no LEF, so the top ran from its tree stage on the placement of T7.
+
+========================================  ================================
+Figure                                    T8
+========================================  ================================
+Setup after the tree, SS                  -49.5 ps (tree report)
+Setup, TNS at global route                +2.0 ps, 0
+Hold at global route                      +4.0 ps
+Pins over the slew limit, global route    3
+Hold buffers, slew repair buffers         595, 1,162
+Overflow                                  0
+Port gate branches                        146 and 153 registers on 7 leaf
+                                          buffers each
+Detailed route markers by pass            14,695, 1,645, 902, 39, 2, 2, 0
+Detailed route                            4,049 s, 25.2 GB, 14 threads
+Repair stage input (routed, extracted)    hold -18.0 ps at FF; 9 slew pins
+                                          at SS that slew repair left; one
+                                          leaf at 71.0 ps of clock slew at
+                                          TT (the dealer's first port gate
+                                          leaf)
+Repair stage                              29 hold buffers, one leaf buffer
+                                          upsized; 112 cells new, resized
+                                          or moved; 219 nets routed again;
+                                          route 1,849 and 1,643 markers,
+                                          then stopped in its third pass on
+                                          a pin without access (DRT-1231 at
+                                          ``gen_node[1].u_merge/gen_input[0]
+                                          .gen_entry[0].header_entry[20]_reg
+                                          /SE``), as in run S4a
+Final database                            from the routed database without
+                                          the repair stage (``8_route.odb``
+                                          copied to ``8_eco.odb`` by hand,
+                                          then ``make top-final``), as for
+                                          T7
+========================================  ================================
+
+Timed at SS alone on the routed database with its extracted parasitics,
+before the repair stage (a probe of the flow's own timer): setup -22.3 ps
+at ``gen_slice[6].u_slice/tile_data[43]`` and -17.2 ps at merge node 0's
+output registers, against -45.1 ps on T7; hold -27.5 ps from the event
+counters (``core_clk``) into ``u_control_regs/axi_rdata`` (``ctrl_clk``),
+where the two trees share no path, so the 5% derates act on both whole
+latencies of about 1 ns; 9 pins over the slew limit, against 256 on T7.
+Seven of the nine are the far ingress stage's inverters driving two slices
+(``gen_far.u_ingress_far/_338_/Y`` 360.8 ps, about 195 um), which the
+repair stage's slew repair reports as repaired without a change: it
+estimates the nets it would buffer from placement, where they meet the
+limit. The repair stage repairs hold at FF alone, so the SS hold misses
+between the two clocks stay for it.
+
+6 Runs on the top of T8
+=======================
+
+SO12, ``signoff run signoff/bcenc_top.toml -j 6 --record``
+  On the final database of T8 (no repair stage). Against SO8 on T7:
+
+  =========================  ==========================  ==========================
+  Check                      SO8 (T7)                    SO12 (T8)
+  =========================  ==========================  ==========================
+  Setup, SS                  -45.1 ps, 14 endpoints      -22.3 ps, 5 endpoints
+  Hold, func                 -34.4 SS, -20.6 FF          -27.5 SS, -19.9 TT, -18.0 FF
+  Hold, shift                -123.9 ps SS (core reset)   -27.5 ps SS (event counters)
+  Slew, SS                   256 pins                    9 pins (one at TT and FF)
+  Clock-pin slew, TT         1 pin, 83.6 ps              7 pins, worst 103.6 ps
+  Routing                    1 marker                    pass (its stale row removed)
+  Constrained, exceptions    pass                        pass (the reset bound in shift)
+  =========================  ==========================  ==========================
+
+  The worst hold paths in both modes run from the event counters on
+  ``core_clk`` into ``axi_rdata`` on ``ctrl_clk``. The clock-pin slew
+  misses sit on the dealer's port-gate leaves, 24 registers a buffer
+  (``u_ingress_dealer/bus_format_reg/CLK``); the flow's own timer read that
+  leaf at 71.0 ps at TT, and sign-off at 103.6 ps.
+
+LB2, ``make top-late-budget`` on the final database of T8
+  At SS: ``ingress_valid`` to the dealer's port-gate enable -68.3 ps (LB1:
+  -73.0), ``ingress_ready`` +2.4 ps (-7.1), egress outputs +169.5 ps
+  (+184.1), ``egress_ready`` to the egress port-gate enable -114.6 ps
+  (-158.0). Hold at FF passes (+3.6 ps at the ingress inputs). The late
+  change takes out the three stem hold buffers that this path still
+  carries in the base.
+
+X4, SF4, M5, ``make xprop scan-flush measure`` on T8 and the slice of S4c
+  Pass: no unknown port sample in 50 cycles after both resets; the slice's
+  4 chains (11,555 registers) and the top's 36 chains (101,512 registers)
+  flush; channels at most 12 um, 486 of 486 top pins and 251 of 251 slice
+  pins where planned, SLVT 142 of 33,664 top cells and 83 of 61,514 slice
+  cells.

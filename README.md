@@ -14,17 +14,18 @@ holds the AXI4-Lite registers.
 The block is not signed off at the top. Both levels run from RTL to GDS
 with the team's own flow, and the sign-off command has judged both in every
 check. The slice is signed off: SIGNOFF PASS with 28 checks passing on the
-layout of run S4c (run SO11, commit 11dc592). The top's last judged layout
-is that of run T7 (commit 8c48091): its detailed route converges to one
-marker, and its sign-off passes placement, grid, IR drop, DRC, LVS,
-equivalence, crossings, bench, coverage, power and gate-level simulation,
-and misses setup by 45.1 ps, hold by up to 123.9 ps, slew at 256 pins, one
-clock-pin slew and one routing marker (run SO8). The tree, slew-repair and
-late-change scripts of this revision close the causes found there at global
-route and ahead of the late change's route (runs G2 and E3), and have not
-yet reached a routed top. The late change is scripted as an ECO on the
-routed top, but no run of it has finished, and `bcenc_top_eco` has no
-sign-off run. What is open is listed in `signoff/pending` and below.
+layout of run S4c (run SO11, commit 11dc592). The top's latest layout, run
+T8 (commit 11dc592, with the slice of S4c), routes to zero markers, and its
+sign-off (run SO12) passes placement, grid, IR drop, LVS, routing,
+equivalence, crossings, constraints, bench, coverage, power and gate-level
+simulation, and misses setup by 22.3 ps at 5 endpoints, hold by up to
+27.5 ps between the event counters and the register file, slew at 9 pins
+and clock-pin slew at 7 pins. Its last repair stage stopped in its route on
+a pin without access, so T8's final database is its routed one. The late
+change is scripted as an ECO on the routed top and reaches its budgets
+ahead of detailed route (run E3), but no run of it has finished, and
+`bcenc_top_eco` has no sign-off run. What is open is listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
@@ -40,28 +41,28 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 | Slice clock-pin slew, TT                 | at most 60 ps        | pass                          | SO11    |
 | Slice power, workload at 943 ps          | reported             | 48.7 mW                       | SO11    |
 | Slice die area                           | at most 27,600 um2   | 27,518 um2 (159.2 x 172.8 um) | SO11    |
-| Top setup, sign-off, SS                  | 943 ps               | -45.1 ps at 14 of 19,448 endpoints (open) | SO8 |
-| Top hold, sign-off, func                 | 8 ps uncertainty     | -34.4 ps SS, -20.6 ps FF (open) | SO8   |
-| Top hold, sign-off, shift                | 8 ps uncertainty     | -123.9 ps SS at the core reset synchronizer (open) | SO8 |
-| Top global route                         | no overflow          | none; -17.9 ps setup, +6.1 ps hold after repair | T7 |
-| Top detailed route                       | no marker            | one M2 spacing marker beside slice 4 (open) | T7, SO8 |
-| Top static IR drop                       | at most 2.5%         | 1.24% VDD, 1.34% VSS                        | SO8     |
+| Top setup, sign-off, SS                  | 943 ps               | -22.3 ps at 5 of 19,448 endpoints (open) | SO12 |
+| Top hold, sign-off, func                 | 8 ps uncertainty     | -27.5 ps SS, -18.0 ps FF (open) | SO12  |
+| Top hold, sign-off, shift                | 8 ps uncertainty     | -27.5 ps SS, event counters to the register file (open) | SO12 |
+| Top global route                         | no overflow          | none; +2.0 ps setup, +4.0 ps hold after repair | T8 |
+| Top detailed route                       | no marker            | none                          | T8, SO12 |
+| Top static IR drop                       | at most 2.5%         | pass (1.24% VDD, 1.34% VSS on T7)           | SO12, SO8 |
 | Top DRC (kit deck, sampled windows)      | clean                | pass, no marker on 638 of 3,186 windows                       | SO8     |
-| Top LVS                                  | clean                | pass                          | SO8     |
-| Top clocks: port skew, clock-pin slew    | 47.2 ps, 60 ps at TT | port skew passes; one pin at 83.6 ps (open) | SO8 |
-| Top slew, SS                             | 0.32 ns              | 256 pins over (open)          | SO8     |
+| Top LVS                                  | clean                | pass                          | SO12    |
+| Top clocks: port skew, clock-pin slew    | 47.2 ps, 60 ps at TT | port skew passes; 7 pins over, worst 103.6 ps (open) | SO12 |
+| Top slew, SS                             | 0.32 ns              | 9 pins over (open)            | SO12    |
 | Top power, workload at 943 ps            | reported             | 399.9 mW                     | SO8     |
 | Top die area (bounding box)              | at most 315,000 um2  | 314,476 um2 (539.1 x 583.3 um) | T7, SO8 |
-| Late budgets on the routed base          | 490 ps / 450 ps      | ingress -73.0 ps, ingress_ready -7.1 ps, egress_ready -158.0 ps at SS (open) | LB1 |
-| Flat timing, both netlists               | 943 ps               | setup -28.5 ps SS; hold -36.8 ps (func, SS) to -110.8 ps (shift, SS) (open) | FT2 |
-| Scan flush of the routed netlists        | every chain          | 36 chains, 101,512 registers, pass | SF3 |
-| Four-state reset run, routed netlists    | no unknown output    | pass                          | X3      |
+| Late budgets on the routed base          | 490 ps / 450 ps      | ingress -68.3 ps, ingress_ready +2.4 ps, egress_ready -114.6 ps at SS (open); the late change's port paths -0.5 ps before its detailed route | LB2, E3 |
+| Flat timing, both netlists               | 943 ps               | setup -28.5 ps SS; hold -36.8 ps (func, SS) to -110.8 ps (shift, SS) on T7 and S3 (open; not run on T8) | FT2 |
+| Scan flush of the routed netlists        | every chain          | 36 chains, 101,512 registers, pass | SF4 |
+| Four-state reset run, routed netlists    | no unknown output    | pass                          | X4      |
 | `slice_tile_cycles`                      | at most 2,200        | 2,088                         | SO7     |
 | Testbench                                | pass                 | 10 runs at the slice, 12 at the top, pass | SO7, SO8 |
 | Coverage, lines and branches             | 90%                  | 100% and 100%, 354 unreachable table entries excluded | SO7, SO8 |
 | Mutants, slice                           | 26/30, 14/20         | 28/30, 20/20                  | SO7     |
 | Mutants, top                             | 26/30, 14/20         | 23/30 (open), 17/20           | SO8     |
-| SLVT share of cells                      | at most 35%          | 90 of 32,837 top cells        | M4      |
+| SLVT share of cells                      | at most 35%          | 142 of 33,664 top cells       | M5      |
 | Channels between slice columns           | at most 12 um        | 11.8 um                       | M4      |
 
 ## Hand-off
@@ -83,34 +84,39 @@ and equivalence proof as make targets and its sign-off configuration in
 ## What is closed and what is open
 
 Closed at this revision: the slice, SIGNOFF PASS in every check (run
-SO11 on the layout of S4c); the top's
-global route without overflow and a detailed route that converges (T7),
-its placement, grid, IR drop (1.24% and 1.34%), DRC on the sampled
-windows, LVS, port-register skew, constraints in both modes, crossings,
-equivalence, rtl, bench, coverage, power, gate-level simulation and goals
-(SO8), the scan flush and four-state reset run of the routed netlists (SF3,
-X3) and its own layout figures (M4).
+SO11 on the layout of S4c); the top's global route without overflow and a
+detailed route to zero markers (T8), its placement, grid, IR drop, LVS,
+routing, port-register skew, constraints in both modes, crossings,
+equivalence, rtl, bench, coverage, power and gate-level simulation (SO12),
+the scan flush and four-state reset run of the routed netlists (SF4, X4)
+and its own layout figures (M5).
 
 Open, with every miss also in `signoff/pending`:
 
-- Top timing: setup -45.1 ps at 14 endpoints (slice 0 and 6 ingress inputs,
-  the egress port gate), hold -34.4 ps in func and -123.9 ps in shift, and
-  256 pins over the slew limit on the ingress branches. The repair stage
-  placed 170 hold buffers, repaired 156 slew pins and upsized the tree
-  buffer of the one slow clock pin, but its detailed route did not finish
-  in the session, so the signed top lacks those changes (run T7). Flat
-  timing misses by the same paths (FT2).
-- Top routing: one M2 spacing marker beside slice 4, which the repair
-  stage also routes again.
-- Late change: on the routed base, `ingress_ready` misses 490 ps by 7.1 ps,
-  and the enables of the two port clock gates miss by 73.0 and 158.0 ps
-  (run LB1). Buffering and sizing cannot close the gate enables with the
-  tree frozen, so the late change needs an RTL patch in `eco/` or a tree
-  change in the base. The ECO stage's own run has not finished.
+- Top timing (SO12 on T8): setup -22.3 ps at 5 endpoints (the far ingress
+  stage into slice 6, merge node 0's outputs); hold -27.5 ps at SS and
+  -18.0 ps at FF from the event counters on `core_clk` into the register
+  file on `ctrl_clk`, whose trees share no path; 9 pins over the slew
+  limit, seven of them far-ingress inverters driving two slices. The last
+  repair stage (29 hold buffers at FF, one leaf buffer upsized) stopped in
+  its detailed route on a pin without access (DRT-1231), so T8's final
+  database lacks it. The stage now routes the nets of the cells beside each
+  changed cell again and retries on that error; that version had not
+  finished a run when this revision was written. It repairs hold at FF
+  alone, and the SS misses between the two clocks need an SS pass as well.
+  Flat timing was last run on T7 (FT2) and misses by the same kinds of path.
+- Top clock-pin slew: 7 pins over 60 ps at TT, worst 103.6 ps, on the
+  first leaf buffer of the dealer's port clock gate (21 registers), which
+  the tree stage now lays one buffer deep for the late budgets.
+- Late change: on the routed base T8, the enables of the two port clock
+  gates miss 490 and 450 ps by 68.3 and 114.6 ps (run LB2), and
+  `ingress_ready` passes. The late change takes the base's hold buffers off
+  the `egress_ready` stem and repairs the port paths to -0.5 ps ahead of
+  its detailed route (run E3 on T7); no run of it has finished its route,
+  so `bcenc_top_eco` has no sign-off run.
 - Top mutants: 23 of 30 over all modules against 26; the seven survivors
   change no port in any sequence found (run SO8, F11).
-- The top's levels check was open while the slice's was (run SO8); it has
-  not been run against the signed slice.
+- The top's levels check: see SO12.
 
 ## Layout of the repository
 
