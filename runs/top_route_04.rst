@@ -197,3 +197,6 @@ X4, SF4, M5, ``make xprop scan-flush measure`` on T8 and the slice of S4c
   flush; channels at most 12 um, 486 of 486 top pins and 251 of 251 slice
   pins where planned, SLVT 142 of 33,664 top cells and 83 of 61,514 slice
   cells.
+
+The routed top of T8 is pictured in ``pictures/bcenc_top_route_T8.png``
+and its global-route congestion in ``pictures/bcenc_top_congestion_T8.png``.

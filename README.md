@@ -9,7 +9,7 @@ Eight hardened encoder slices (`bcenc_slice`) sit under a top level
 (`bcenc_top`) that deals tiles round-robin, merges the encoded blocks and
 holds the AXI4-Lite registers.
 
-![Routed top](runs/pictures/bcenc_top_route.png)
+![Routed top, run T8](runs/pictures/bcenc_top_route_T8.png)
 
 The block is not signed off at the top. Both levels run from RTL to GDS
 with the team's own flow, and the sign-off command has judged both in every
