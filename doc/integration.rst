@@ -295,24 +295,24 @@ layout and constraints.
 
 The top is not signed off; the slice is (SIGNOFF PASS, run SO11 on the
 layout of run S4c). The open sign-off items are as follows. The top's
-figures come from run SO8 on the layout of run T7.
+figures come from run SO12 on the layout of run T8.
 
 =================  ================================================================
 Item               State
 =================  ================================================================
-Top routing        One M2 spacing marker beside slice 4
-Top slack          Setup -45.1 ps at SS, hold -34.4 ps in func, -123.9 ps in shift
-Flat timing        Setup -28.5 ps, hold -36.8 ps in func, -110.8 ps in shift (FT2)
-Top electrical     256 pins over the 0.32 ns slew limit at SS
-Top clocks         One clock pin at 83.6 ps of slew at TT against 60 ps
-Late budgets       ``ingress_ready`` -7.1 ps and the port clock-gate enables -73.0
-                   and -158.0 ps at 490 and 450 ps on the routed base (LB1)
-Late change        No run of ``make top-eco`` has finished and ``bcenc_top_eco``
-                   has no sign-off run
-Top levels         Failed while the slice's sign-off was open (SO8); not yet
-                   run against the signed slice
+Top slack          Setup -22.3 ps at SS; hold -27.5 ps at SS and -18.0 ps at FF,
+                   event counters (``core_clk``) into ``axi_rdata`` (``ctrl_clk``)
+Flat timing        Setup -28.5 ps, hold -36.8 ps in func, -110.8 ps in shift (FT2,
+                   on T7; not run on T8)
+Top electrical     9 pins over the 0.32 ns slew limit at SS
+Top clocks         7 clock pins over 60 ps at TT, worst 103.6 ps
+Late budgets       Port clock-gate enables -68.3 and -114.6 ps at 490 and 450 ps
+                   on the routed base (LB2); ``ingress_ready`` +2.4 ps
+Late change        No run of ``make top-eco`` has finished its route and
+                   ``bcenc_top_eco`` has no sign-off run
 Top mutants        23 of 30 caught against 26, no port sequence shows the rest
 =================  ================================================================
 
-The top's IR drop (1.24% on VDD, 1.34% on VSS), DRC on the sampled windows,
-LVS, port-register skew and constraints pass in run SO8.
+The top's IR drop, DRC on 638 sampled windows, LVS, routing, levels,
+port-register skew and constraints pass in run SO12; the IR figures of
+section 4 (1.24% on VDD, 1.34% on VSS) are those of run SO8 on T7.

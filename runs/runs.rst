@@ -460,9 +460,10 @@ The function runs of the sign-off command are listed below.
      - bcenc_top
      - 11dc592, on the top of run T8
      - every check, ``--record``, -j 6
-     - Fail on the stale routing row; open: slack (setup -22.3 ps, hold
+     - Fail on the stale routing and levels rows only (removed); 23 checks
+       pass, DRC and LVS among them. Open: slack (setup -22.3 ps, hold
        -27.5 ps at SS), electrical (9 slew pins), clocks (7 pins, worst
-       103.6 ps at TT), mutants, levels; see ``top_route_04.rst``
+       103.6 ps at TT), mutants; see ``top_route_04.rst``
    * - LB2
      - bcenc_top
      - 11dc592, on the top of run T8

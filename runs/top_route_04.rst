@@ -163,7 +163,10 @@ between the two clocks stay for it.
 =======================
 
 SO12, ``signoff run signoff/bcenc_top.toml -j 6 --record``
-  On the final database of T8 (no repair stage). Against SO8 on T7:
+  On the final database of T8 (no repair stage), 5,522 s. ``SIGNOFF FAIL
+  bcenc_top: 23 passed; failed: routing, levels`` (both on stale pending
+  rows, removed); open: mutants, slack, clocks, electrical. Against SO8 on
+  T7:
 
   =========================  ==========================  ==========================
   Check                      SO8 (T7)                    SO12 (T8)
@@ -174,6 +177,9 @@ SO12, ``signoff run signoff/bcenc_top.toml -j 6 --record``
   Slew, SS                   256 pins                    9 pins (one at TT and FF)
   Clock-pin slew, TT         1 pin, 83.6 ps              7 pins, worst 103.6 ps
   Routing                    1 marker                    pass (its stale row removed)
+  Levels                     fail (slice open)           pass (its stale row removed)
+  DRC, 638 of 3,186 windows  pass                        pass
+  LVS, IR, power             pass, 399.9 mW              pass, 400.3 mW
   Constrained, exceptions    pass                        pass (the reset bound in shift)
   =========================  ==========================  ==========================
 

@@ -16,9 +16,9 @@ with the team's own flow, and the sign-off command has judged both in every
 check. The slice is signed off: SIGNOFF PASS with 28 checks passing on the
 layout of run S4c (run SO11, commit 11dc592). The top's latest layout, run
 T8 (commit 11dc592, with the slice of S4c), routes to zero markers, and its
-sign-off (run SO12) passes placement, grid, IR drop, LVS, routing,
-equivalence, crossings, constraints, bench, coverage, power and gate-level
-simulation, and misses setup by 22.3 ps at 5 endpoints, hold by up to
+sign-off (run SO12) passes placement, grid, IR drop, DRC, LVS, routing,
+levels, equivalence, crossings, constraints, bench, coverage, power and
+gate-level simulation, and misses setup by 22.3 ps at 5 endpoints, hold by up to
 27.5 ps between the event counters and the register file, slew at 9 pins
 and clock-pin slew at 7 pins. Its last repair stage stopped in its route on
 a pin without access, so T8's final database is its routed one. The late
@@ -47,11 +47,11 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 | Top global route                         | no overflow          | none; +2.0 ps setup, +4.0 ps hold after repair | T8 |
 | Top detailed route                       | no marker            | none                          | T8, SO12 |
 | Top static IR drop                       | at most 2.5%         | pass (1.24% VDD, 1.34% VSS on T7)           | SO12, SO8 |
-| Top DRC (kit deck, sampled windows)      | clean                | pass, no marker on 638 of 3,186 windows                       | SO8     |
+| Top DRC (kit deck, sampled windows)      | clean                | pass, no marker on 638 of 3,186 windows                       | SO12    |
 | Top LVS                                  | clean                | pass                          | SO12    |
 | Top clocks: port skew, clock-pin slew    | 47.2 ps, 60 ps at TT | port skew passes; 7 pins over, worst 103.6 ps (open) | SO12 |
 | Top slew, SS                             | 0.32 ns              | 9 pins over (open)            | SO12    |
-| Top power, workload at 943 ps            | reported             | 399.9 mW                     | SO8     |
+| Top power, workload at 943 ps            | reported             | 400.3 mW                     | SO12    |
 | Top die area (bounding box)              | at most 315,000 um2  | 314,476 um2 (539.1 x 583.3 um) | T7, SO8 |
 | Late budgets on the routed base          | 490 ps / 450 ps      | ingress -68.3 ps, ingress_ready +2.4 ps, egress_ready -114.6 ps at SS (open); the late change's port paths -0.5 ps before its detailed route | LB2, E3 |
 | Flat timing, both netlists               | 943 ps               | setup -28.5 ps SS; hold -36.8 ps (func, SS) to -110.8 ps (shift, SS) on T7 and S3 (open; not run on T8) | FT2 |
@@ -85,8 +85,8 @@ and equivalence proof as make targets and its sign-off configuration in
 
 Closed at this revision: the slice, SIGNOFF PASS in every check (run
 SO11 on the layout of S4c); the top's global route without overflow and a
-detailed route to zero markers (T8), its placement, grid, IR drop, LVS,
-routing, port-register skew, constraints in both modes, crossings,
+detailed route to zero markers (T8), its placement, grid, IR drop, DRC on
+the sampled windows, LVS, routing, levels, port-register skew, constraints in both modes, crossings,
 equivalence, rtl, bench, coverage, power and gate-level simulation (SO12),
 the scan flush and four-state reset run of the routed netlists (SF4, X4)
 and its own layout figures (M5).
@@ -116,7 +116,6 @@ Open, with every miss also in `signoff/pending`:
   so `bcenc_top_eco` has no sign-off run.
 - Top mutants: 23 of 30 over all modules against 26; the seven survivors
   change no port in any sequence found (run SO8, F11).
-- The top's levels check: see SO12.
 
 ## Layout of the repository
 
