@@ -476,6 +476,12 @@ The function runs of the sign-off command are listed below.
      - 11dc592, on the top of T8 and the slice of S4c
      - ``make xprop scan-flush measure``
      - Pass
+   * - C7, C8
+     - both
+     - aa6f3f4 and f14db5d
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the top's
+       route (C7) and its sign-off (C8)
+     - Pass in 1,696 s and 2,002 s
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
