@@ -62,7 +62,7 @@ $(SLICE_STAMP)/route.sha256: $(SLICE)/7_grt.odb FORCE
 	$(call content_stamp,$(SLICE)/7_grt.odb flow/scripts/route.tcl flow/scripts/backend_settings.tcl $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
 
 $(SLICE_STAMP)/eco.sha256: $(SLICE)/8_route.odb FORCE
-	$(call content_stamp,$(SLICE)/8_route.odb flow/scripts/extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_slew.tcl flow/scripts/eco.tcl flow/scripts/backend_settings.tcl $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
+	$(call content_stamp,$(SLICE)/8_route.odb flow/scripts/extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_slew.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/backend_settings.tcl $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))
 
 $(SLICE_STAMP)/final.sha256: $(SLICE)/8_eco.odb FORCE
 	$(call content_stamp,$(SLICE)/8_eco.odb flow/scripts/final.tcl flow/scripts/stream.py flow/scripts/backend_settings.tcl $(SLICE_SETTINGS) $(SLICE_FUNC_SDC))

@@ -62,23 +62,29 @@ $(TOP_STAMP)/place.sha256: $(TOP)/3_pdn.odb FORCE
 
 TOP_BACKEND := flow/scripts/backend_settings.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC)
 
+# Every stage from the tree on reads the slice's views at more than one
+# corner. With the slow view alone named here, the typical and fast views
+# of an earlier slice stayed in place while the slow one was rebuilt.
+TOP_SLICE_VIEWS := $(TOP_VIEWS)/bcenc_slice.lef $(TOP_VIEWS)/bcenc_slice_SS.lib \
+                   $(TOP_VIEWS)/bcenc_slice_TT.lib $(TOP_VIEWS)/bcenc_slice_FF.lib
+
 $(TOP_STAMP)/scan.sha256: $(TOP)/4_place.odb FORCE
 	$(call content_stamp,$(TOP)/4_place.odb flow/scripts/scan_stitch.tcl $(TOP_BACKEND))
 
-$(TOP_STAMP)/cts.sha256: $(TOP)/5_scan.odb FORCE
-	$(call content_stamp,$(TOP)/5_scan.odb $(TOP_VIEWS)/bcenc_slice_SS.lib flow/scripts/top_cts.tcl $(TOP_BACKEND))
+$(TOP_STAMP)/cts.sha256: $(TOP)/5_scan.odb $(TOP_SLICE_VIEWS) FORCE
+	$(call content_stamp,$(TOP)/5_scan.odb $(TOP_SLICE_VIEWS) flow/scripts/top_cts.tcl $(TOP_BACKEND))
 
-$(TOP_STAMP)/grt.sha256: $(TOP)/6_cts.odb FORCE
-	$(call content_stamp,$(TOP)/6_cts.odb flow/scripts/top_grt.tcl $(TOP_BACKEND))
+$(TOP_STAMP)/grt.sha256: $(TOP)/6_cts.odb $(TOP_SLICE_VIEWS) FORCE
+	$(call content_stamp,$(TOP)/6_cts.odb $(TOP_SLICE_VIEWS) flow/scripts/top_grt.tcl $(TOP_BACKEND))
 
-$(TOP_STAMP)/route.sha256: $(TOP)/7_grt.odb FORCE
-	$(call content_stamp,$(TOP)/7_grt.odb flow/scripts/route.tcl $(TOP_BACKEND))
+$(TOP_STAMP)/route.sha256: $(TOP)/7_grt.odb $(TOP_SLICE_VIEWS) FORCE
+	$(call content_stamp,$(TOP)/7_grt.odb $(TOP_SLICE_VIEWS) flow/scripts/route.tcl $(TOP_BACKEND))
 
-$(TOP_STAMP)/eco.sha256: $(TOP)/8_route.odb FORCE
-	$(call content_stamp,$(TOP)/8_route.odb flow/scripts/extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_slew.tcl flow/scripts/eco.tcl $(TOP_BACKEND))
+$(TOP_STAMP)/eco.sha256: $(TOP)/8_route.odb $(TOP_SLICE_VIEWS) FORCE
+	$(call content_stamp,$(TOP)/8_route.odb $(TOP_SLICE_VIEWS) flow/scripts/extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_slew.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(TOP_BACKEND))
 
-$(TOP_STAMP)/final.sha256: $(TOP)/8_eco.odb $(SLICE)/final.gds FORCE
-	$(call content_stamp,$(TOP)/8_eco.odb $(SLICE)/final.gds flow/scripts/final.tcl flow/scripts/stream.py $(TOP_BACKEND))
+$(TOP_STAMP)/final.sha256: $(TOP)/8_eco.odb $(SLICE)/final.gds $(TOP_SLICE_VIEWS) FORCE
+	$(call content_stamp,$(TOP)/8_eco.odb $(SLICE)/final.gds $(TOP_SLICE_VIEWS) flow/scripts/final.tcl flow/scripts/stream.py $(TOP_BACKEND))
 
 # ----------------------------------------------------------------------------
 # Slice views, one corner a session

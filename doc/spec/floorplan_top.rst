@@ -207,7 +207,7 @@ egress pins of run T4.
 
 ``core_clk`` enters on the west edge beside the band and ``ctrl_clk`` on the
 south edge beside the AXI4-Lite pins. The top's tree is built after scan
-stitching (``flow/scripts/top_cts.tcl``) in four steps.
+stitching (``flow/scripts/top_cts.tcl``) in five steps.
 
 1. The slices' and SRAMs' clock pins are taken off the clock nets. The
    top's sinks are split into zones of at most 100 um: sections of the
@@ -230,8 +230,25 @@ stitching (``flow/scripts/top_cts.tcl``) in four steps.
    the same target. Balancing to the slice's longest path had left the top
    310 ps after the slice pins at FF, against 254 ps of the slice's
    fastest clock-to-output.
-4. ``ctrl_clk`` is delayed at its root until the mean arrival at its
-   registers matches that of ``core_clk``.
+4. ``ctrl_clk`` is delayed at its root until its mean arrival at the slow
+   corner lies 88 ps ahead of the mean of the 119 ``core_clk`` registers
+   that exchange data with it (the event counters and the dealer's two
+   shadows), as read on placement estimates. The two trees share no path,
+   so every check between them takes the full derate on both latencies.
+   Balanced to the mean of all ``core_clk`` registers (run T8), the control
+   registers' clock came 60 ps after the counters' at sign-off and 115
+   read-data bits missed hold by up to 27.5 ps (run SO12): from this stage
+   to sign-off the counters' mean fell by 114 ps and ``ctrl_clk``'s by
+   27 ps, since ``core_clk``'s tree has long wires, whose delay the
+   placement estimates overstate, and ``ctrl_clk``'s delay is mostly its
+   root buffers.
+5. The registers of the two port clock gates (``ingress_valid`` and
+   ``egress_ready`` enables, review finding R13) hang one buffer below
+   their gate. They are halved across the longer side of their outline
+   until a group holds at most 24 registers and spans at most 60 um in
+   width plus height, one BUFx12 a group. Cut into equal runs along one
+   axis (run T8), one leaf of 21 registers spread across the short side too
+   and read 103.6 ps of clock-pin slew at TT (SO12).
 
 The scripts were tried on the scan database of run T4, and then run on the
 new floorplan (run T7). The figures at global route are as follows.

@@ -30,14 +30,11 @@ if {$design eq "bcenc_top"} {
   set eco_input_margin 10
 }
 
-# At the top, cells within this distance (database units) of a changed cell
-# have their nets routed again too (see below). The slice's stage, with 208
-# hold buffers, routed clean without (run S4c).
-if {$design eq "bcenc_top"} {
-  set eco_halo 500
-} else {
-  set eco_halo 0
-}
+# At the top every signal net is routed again after the repair (see
+# eco_route.tcl); the slice's stage routes the nets of changed cells alone,
+# which routed clean with 208 hold buffers (run S4c).
+set eco_route_all [expr {$design eq "bcenc_top"}]
+source flow/scripts/eco_route.tcl
 
 # Hold is repaired with the fast corner alone. The port constraints take
 # their reference register from the loaded corners, so with the slow corner
@@ -190,61 +187,19 @@ foreach inst [$block getInsts] {
 # again.
 set changed_nets {}
 set changed_cells 0
-set changed_names {}
-set bucket_size 10000
-set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   incr changed_cells
-  dict set changed_names $name 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set changed_nets [$net getName] $net
     }
   }
-  set box [$inst getBBox]
-  set halo_box [list [expr {[$box xMin] - $eco_halo}] [expr {[$box yMin] - $eco_halo}] \
-                     [expr {[$box xMax] + $eco_halo}] [expr {[$box yMax] + $eco_halo}]]
-  for {set bx [expr {[lindex $halo_box 0] / $bucket_size}]} {$bx <= [lindex $halo_box 2] / $bucket_size} {incr bx} {
-    for {set by [expr {[lindex $halo_box 1] / $bucket_size}]} {$by <= [lindex $halo_box 3] / $bucket_size} {incr by} {
-      dict lappend changed_boxes "$bx $by" $halo_box
-    }
-  }
 }
 
-# The router stopped on a pin of an untouched cell beside a new one, which
-# had lost its access (DRT-1231 in runs S4a and T8). The signal nets of
-# every cell within eco_halo of a changed cell are routed again too.
-set neighbours 0
-foreach inst [expr {$eco_halo > 0 ? [$block getInsts] : {}}] {
-  if {[dict exists $changed_names [$inst getName]] || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set near 0
-  for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size && !$near} {incr bx} {
-    for {set by [expr {[$box yMin] / $bucket_size}]} {$by <= [$box yMax] / $bucket_size && !$near} {incr by} {
-      if {![dict exists $changed_boxes "$bx $by"]} continue
-      foreach halo_box [dict get $changed_boxes "$bx $by"] {
-        lassign $halo_box x0 y0 x1 y1
-        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-          set near 1
-          break
-        }
-      }
-    }
-  }
-  if {!$near} continue
-  incr neighbours
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-puts "cells beside a changed cell: $neighbours"
 # Nets at a marker that the detailed router left are routed again too.
 set report [open $report_dir/8_route_drc.rpt]
 foreach line [split [read $report] "\n"] {
@@ -264,6 +219,9 @@ dict for {name net} $changed_nets {
 }
 puts "cells new, resized or moved: $changed_cells; nets routed again: [dict size $changed_nets]"
 global_route -end_incremental -congestion_report_file $report_dir/8_eco_congestion.rpt
+if {$eco_route_all} {
+  puts "signal nets routed again: [eco_unroute_signal_nets $block]"
+}
 
 # ----------------------------------------------------------------------------
 # Fill and route
@@ -281,40 +239,8 @@ check_placement -verbose
 if {$design eq "bcenc_top"} {
   set_thread_count 14
 }
-# Should the router still stop on a pin without access (DRT-1231), the nets
-# of that pin's cell lose their wires and the route runs again, at most
-# three times. The pin is read from this session's output, which make keeps
-# in 8_eco.out, or from its log, which is written later.
-set route_outputs [list $build_dir/logs/8_eco.out $build_dir/logs/8_eco.log]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $report_dir/8_eco_drc.rpt -verbose 1} message]} break
-  if {$message ne "DRT-1231" || $attempt >= 3} {
-    error $message
-  }
-  set found {}
-  foreach path $route_outputs {
-    if {[file exists $path]} {
-      set file [open $path]
-      lappend found {*}[regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-      close $file
-    }
-  }
-  if {[llength $found] == 0} {
-    error "DRT-1231 with no pin in $route_outputs"
-  }
-  set pin [string map {"\\" ""} [lindex $found end]]
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$inst eq "NULL"} {
-    error "no cell for the pin $pin"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "route attempt $attempt stopped at $pin; the nets of [$inst getName] are routed again"
-}
+set attempts [eco_detailed_route $block [list -output_drc $report_dir/8_eco_drc.rpt -verbose 1] $build_dir/logs/8_eco_route]
+puts "routed in $attempts attempt(s)"
 check_antennas -report_file $report_dir/8_eco_antennas.rpt
 
 # The routed database is kept before the last checks, so that a failed

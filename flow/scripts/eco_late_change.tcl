@@ -480,6 +480,11 @@ note "nets to route again: [llength $rerouted]"
 # allowed and left to the detailed router.
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
+# Every signal net is routed again in full, and the clock nets keep their
+# wires (see eco_route.tcl).
+source flow/scripts/eco_route.tcl
+note "signal nets routed again in full: [eco_unroute_signal_nets $block]"
+
 # ----------------------------------------------------------------------------
 # Clock network unchanged
 # ----------------------------------------------------------------------------
@@ -511,7 +516,8 @@ set route_args [list -output_drc $report_dir/eco_route_drc.rpt -drc_report_iter_
 if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
   lappend route_args -droute_end_iter $::env(ECO_DROUTE_END_ITER)
 }
-detailed_route {*}$route_args
+set attempts [eco_detailed_route $block $route_args $eco_dir/logs/eco_route]
+note "routed in $attempts attempt(s)"
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
 global_connect

@@ -507,8 +507,37 @@ foreach entry $sram_clocks {
 # which brings the gate's clock later by what the branch no longer takes.
 # With 16 registers a leaf, ten leaf buffers gave the gate's output 86 ps of
 # slew at the slow corner (placement estimate); 24 a leaf takes seven.
+#
+# The registers are split in two across the longer side of their outline,
+# and each half again, until a group holds no more than port_gate_group
+# and spans no more than port_gate_span in width plus height. Cutting them
+# into equal runs along one axis (run T8) gave the dealer's first leaf 21
+# registers spread across the short side as well, whose clock pins read
+# 103.6 ps of slew at the typical corner at sign-off (run SO12) against
+# 71 ps in this stage. Halving by count alone still left one dealer group
+# 142.7 um across (trial on the scan database of T8), since a few of the
+# dealer's port registers sit away from the rest.
 set port_gates       {u_ingress_dealer/u_port_gate/u_icg u_egress_output/u_port_gate/u_icg}
 set port_gate_group  24
+set port_gate_span   60.0
+
+# Groups of {iterm x y} points, split across the longer side of each
+# group's outline until none holds more than limit points or spans more
+# than span um in width plus height.
+proc bisect_points {points limit span} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] == 1 || ([llength $points] <= $limit && $width + $height <= $span)} {
+    return [list $points]
+  }
+  set axis [expr {$width > $height ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat [bisect_points [lrange $points 0 [expr {$half - 1}]] $limit $span] \
+                 [bisect_points [lrange $points $half end] $limit $span]]
+}
 
 # Sink pins and tree buffers below a net
 proc branch_below {net sinks_name buffers_name} {
@@ -544,21 +573,20 @@ foreach name $port_gates {
       odb::dbNet_destroy $out
     }
   }
-  # Groups along the longer side of the registers' outline
   set points [lmap iterm $sinks {
     lassign [box_um [$iterm getBBox]] x y
     list $iterm $x $y
   }]
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set points [lsort -real -index $axis $points]
-  set groups [expr {int(ceil([llength $points] / double($port_gate_group)))}]
-  set size [expr {int(ceil([llength $points] / double($groups)))}]
+  set member_groups [bisect_points $points $port_gate_group $port_gate_span]
+  set groups [llength $member_groups]
   set gate_name [string map {/ _ . _} $name]
+  set widest 0.0
   for {set index 0} {$index < $groups} {incr index} {
-    set members [lrange $points [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    set members [lindex $member_groups $index]
+    set xs [lmap point $members {lindex $point 1}]
+    set ys [lmap point $members {lindex $point 2}]
+    set widest [expr {max($widest, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
     set x [expr {[tcl::mathop::+ 0.0 {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
     set y [expr {[tcl::mathop::+ 0.0 {*}[lmap point $members {lindex $point 2}]] / [llength $members]}]
     set buffer [place_buffer port_gate_leaf_${gate_name}_$index $clock_buffer $x $y]
@@ -569,8 +597,8 @@ foreach name $port_gates {
     [$buffer findITerm Y] connect $net
     [$buffer findITerm A] connect $gated
   }
-  puts [format "%s: %d registers on %d leaf buffers, %d tree buffers removed" \
-    $name [llength $sinks] $groups [llength $buffers]]
+  puts [format "%s: %d registers on %d leaf buffers, %d tree buffers removed, largest group %.1f um wide and high" \
+    $name [llength $sinks] $groups [llength $buffers] $widest]
 }
 detailed_placement
 
@@ -883,20 +911,78 @@ set test_mode_ports [get_ports -quiet test_mode]
 # ----------------------------------------------------------------------------
 # ctrl_clk has a tree of its own, far smaller than that of core_clk, and its
 # registers exchange data with core_clk registers. Buffers at its root delay
-# it until the mean arrivals at the registers of both differ by less than
-# the tolerance.
-proc mean_latency {clock} {
+# it until its mean arrival at the slow corner lies clock_lead ahead of the
+# mean of the core_clk registers that it exchanges data with.
+#
+# The trees share no path, so a hold check between them takes the full
+# derate on both latencies. Balanced to the mean of all core_clk registers
+# (run T8), the control registers' clock came 60 ps after that of the
+# event counters at sign-off, and 115 read-data bits from the counters
+# missed hold by up to 27.5 ps (SO12). Probes of the slow corner on T8 read
+# the mean latency of the event counters at 1,013.6 ps in this stage and
+# 899.3 ps at sign-off, and that of the ctrl_clk registers at 985.7 and
+# 959.1 ps: core_clk's tree has long wires, whose delay these placement
+# estimates overstate, while ctrl_clk's delay is mostly its root buffers.
+# The two means therefore draw 88 ps apart from here to sign-off, which
+# clock_lead gives back.
+set clock_lead 88e-12
+
+# Names of the registers of clock other whose D pins are reached from the
+# registers of clock, or which reach theirs, with the scan path held off.
+proc clock_partners {clock other} {
+  set others [dict create]
+  foreach inst [all_registers -clock $other -cells] {
+    dict set others [get_full_name $inst] 1
+  }
+  set own [all_registers -clock $clock -cells]
+  set d_pins {}
+  foreach pin [get_pins -of_objects $own -filter "direction == input"] {
+    if {[string match */D [get_full_name $pin]]} {
+      lappend d_pins $pin
+    }
+  }
+  set q_pins [get_pins -of_objects $own -filter "direction == output"]
+  set names {}
+  foreach pin [get_fanin -to $d_pins -startpoints_only -flat] {
+    lappend names [get_full_name $pin]
+  }
+  foreach pin [get_fanout -from $q_pins -endpoints_only -flat] {
+    if {[string match */D [get_full_name $pin]]} {
+      lappend names [get_full_name $pin]
+    }
+  }
+  set partners [dict create]
+  foreach name $names {
+    set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+    if {[dict exists $others $inst]} {
+      dict set partners $inst 1
+    }
+  }
+  return [dict keys $partners]
+}
+
+# Mean latency at the slow corner of the named registers of a clock, or of
+# all its registers when names is empty.
+proc slow_mean_latency {clock names} {
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
   if {![dict exists $all $clock]} {
     error "no register of $clock found"
   }
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
   set sum 0.0
   set count 0
   dict for {pin corners} [dict get $all $clock] {
-    dict for {corner seconds} $corners {
-      set sum [expr {$sum + $seconds}]
-      incr count
-    }
+    set name [get_full_name $pin]
+    set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+    if {[llength $names] > 0 && ![dict exists $wanted $inst]} continue
+    set sum [expr {$sum + [dict get $corners SS]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no register of $clock to measure"
   }
   return [expr {$sum / $count}]
 }
@@ -924,20 +1010,26 @@ proc delay_root {clock_port buffer_master index} {
 set_placement_padding -global -left 1 -right 1
 if {[llength $balanced_clocks] > 0} {
   lassign $balanced_clocks late_clock early_clock
+  set_case_analysis 0 [get_ports {scan_enable scan_in*}]
+  set partners [clock_partners $early_clock $late_clock]
+  unset_case_analysis [get_ports {scan_enable scan_in*}]
+  if {[llength $partners] == 0} {
+    error "no $late_clock register exchanges data with $early_clock"
+  }
+  puts "$late_clock registers that exchange data with $early_clock: [llength $partners]"
   set tolerance 15e-12
   set index 0
   for {set round 0} {$round < 12} {incr round} {
     detailed_placement
     estimate_parasitics -placement
-    set difference [expr {[mean_latency $late_clock] - [mean_latency $early_clock]}]
-    puts [format "mean latency of %s less %s: %.1f ps" $late_clock $early_clock [expr {$difference * 1e12}]]
-    if {$difference < $tolerance} {
+    set difference [expr {[slow_mean_latency $late_clock $partners] - [slow_mean_latency $early_clock {}]}]
+    puts [format "mean latency at SS of the %s partners less %s: %.1f ps" $late_clock $early_clock [expr {$difference * 1e12}]]
+    if {$difference < $clock_lead + $tolerance} {
       break
     }
-    # The mean is over both corners, where a buffer adds less than at the
-    # slow corner alone, so a round adds what the slow step gives and the
-    # next round measures again.
-    set count [expr {max(1, int($difference / $delay_step))}]
+    # A round adds what the slow step gives, falling short rather than
+    # over, and the next round measures again.
+    set count [expr {max(1, int(($difference - $clock_lead) / $delay_step))}]
     for {set step 0} {$step < $count} {incr step} {
       delay_root $early_clock BUFx4_ASAP7_75t_R $index
       incr index

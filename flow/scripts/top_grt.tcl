@@ -17,7 +17,17 @@ file mkdir $report_dir
 # on the ingress nets to the slices (up to 400 um, one inverter driving
 # three slices), after the hold buffers and the last full route had moved
 # them.
-set design_repair_args {-slew_margin 20 -max_wire_length 200}
+#
+# The margin is 35%: with 20%, the far ingress inverters that drive two
+# slices over about 195 um read 0.23 to 0.27 ns here but 0.34 to 0.36 ns
+# at sign-off (runs T8, SO12). The resizer finds 151 um the best distance
+# between repeaters here and warns below it, so the wire limit stays.
+set design_repair_args {-slew_margin 35 -max_wire_length 200}
+
+# Setup is repaired with 20 ps in hand: run T8 read +2.0 ps here and
+# -22.3 ps at sign-off (SO12), at a slice input whose long net had slowed
+# its edge and at the outputs of the first merge node.
+set grt_setup_margin 20
 
 read_db $cts_db
 read_corner_libraries
@@ -56,7 +66,7 @@ report_worst_slack -min -digits 1
 # placement. The router takes the changed nets at the end of each pass,
 # and the next pass repairs what the new routes moved.
 proc repair_hold_on_routes {} {
-  global build_dir report_dir hold_margin hold_repair_args test_mode_ports design_repair_args
+  global build_dir report_dir hold_margin hold_repair_args test_mode_ports design_repair_args grt_setup_margin
   set routed $build_dir/7_grt_routed
   estimate_parasitics -global_routing -spef_file $routed.spef
   global_route -start_incremental
@@ -74,7 +84,7 @@ proc repair_hold_on_routes {} {
     set_case_analysis 0 $test_mode_ports
   }
   if {[llength $hold_repair_args] > 0} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100
+    repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
   }
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/7_congestion_hold.rpt
@@ -85,7 +95,7 @@ proc repair_hold_on_routes {} {
 if {$grt_repair} {
   set_placement_padding -global -left 1 -right 1
   repair_design {*}$design_repair_args
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair.rpt
