@@ -32,7 +32,7 @@ proc eco_unroute_signal_nets {block} {
 proc eco_detailed_route {block route_args log_stem} {
   for {set attempt 1} {1} {incr attempt} {
     set log ${log_stem}_$attempt.log
-    if {![catch {tee -file $log {detailed_route {*}$route_args}} message]} {
+    if {![catch {tee -file $log [list detailed_route {*}$route_args]} message]} {
       return $attempt
     }
     if {![string match *DRT-1231* $message] || $attempt >= 3} {
