@@ -42,6 +42,110 @@ puts "before: [sta::max_slew_violation_count] slew and [sta::max_capacitance_vio
 repair_design
 puts "after: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
+# ----------------------------------------------------------------------------
+# Repeaters on the nets that slew repair leaves
+# ----------------------------------------------------------------------------
+# Slew repair leaves long two-pin nets whose routes it reads from the
+# routed parasitics: on the routed top of run T9, two scan outputs ran
+# about 570 um from their port buffer beside slice 2 to their pins on the
+# south edge (0.39 ns), and one 170 um net between two repeaters read
+# 0.33 ns. Each such net takes repeaters along the path from its load back
+# to its driver, first along the load's row and then along the driver's
+# column, one every repeater_step; they are placed legally by the repair
+# stage with its hold buffers.
+set repeater_step 60.0
+set repeater_cell BUFx8_ASAP7_75t_R
+
+# Pins over the slew limit, read from the check's report
+proc slew_violators {} {
+  set text ""
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Location in um of a pin or port
+proc pin_location_um {pin} {
+  set name [get_full_name $pin]
+  set port [get_ports -quiet $name]
+  if {[llength $port] == 1 && [llength [get_pins -quiet $name]] == 0} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  } else {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+set repeaters 0
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] != 1} {
+    error "no single pin or port named $name"
+  }
+  set net [get_nets -of_objects $pin]
+  set drivers {}
+  set loads {}
+  foreach other [get_pins -of_objects $net] {
+    if {[get_property $other direction] eq "output"} {
+      lappend drivers $other
+    } else {
+      lappend loads $other
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "input"} {
+      lappend drivers $port
+    } else {
+      lappend loads $port
+    }
+  }
+  if {[llength $drivers] != 1 || [llength $loads] != 1} {
+    puts "slew at $name left: its net has [llength $drivers] drivers and [llength $loads] loads"
+    continue
+  }
+  lassign [pin_location_um [lindex $drivers 0]] xd yd
+  lassign [pin_location_um [lindex $loads 0]] xl yl
+  set length [expr {abs($xd - $xl) + abs($yd - $yl)}]
+  set count [expr {int(ceil($length / $repeater_step)) - 1}]
+  set load [lindex $loads 0]
+  for {set index 1} {$index <= $count} {incr index} {
+    # The point index steps back from the load, along the load's row first
+    set back [expr {$index * $length / ($count + 1)}]
+    set dx [expr {abs($xd - $xl)}]
+    if {$back <= $dx} {
+      set x [expr {$xl + ($xd > $xl ? $back : -$back)}]
+      set y $yl
+    } else {
+      set x $xd
+      set y [expr {$yl + ($yd > $yl ? $back - $dx : $dx - $back)}]
+    }
+    # The resizer adds a number to the name to keep it unique.
+    set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins $load -location [list $x $y] \
+      -buffer_name slew_repeater_$repeaters -net_name slew_repeater_net_$repeaters]
+    if {[get_property $buffer ref_name] ne $repeater_cell} {
+      error "no repeater was placed before [get_full_name $load]"
+    }
+    # Its input is the next load.
+    set load [get_pins -of_objects $buffer -filter "direction == input"]
+    incr repeaters
+  }
+  puts [format "%s: %.0f um from driver to load, %d repeaters" $name $length $count]
+}
+puts "repeaters on long nets: $repeaters"
+# Each driver's net keeps its old routed parasitics here, to its first
+# repeater now, so this count is read again only after the route.
+puts "pins over the slew limit as read here: [sta::max_slew_violation_count]"
+
 # New and resized cells are listed for the hold stage, which legalizes them
 # and routes their nets again.
 set changed {}
