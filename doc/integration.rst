@@ -55,7 +55,12 @@ the paths between them are timed as single-cycle paths with no synchronizer,
 so any skew between the two ports comes out of those paths. On the routed
 top of run T4, ``core_clk`` reached its registers with 937.9 to 1,147.9 ps of
 latency at the slow corner (skew 209.9 ps, run M3). The tree of run T7 keeps
-the port registers within the 47.2 ps port-skew limit (run SO8).
+the port registers within the 47.2 ps port-skew limit (run SO8). The two
+trees share no path inside the block, so the paths between them carry the
+full 5% derate on both latencies; ``ctrl_clk`` is delayed at its root so
+that its registers' clock arrives with that of the 119 ``core_clk``
+registers that exchange data with them (specification, top floorplan,
+section 6).
 
 An external delay counts from the clock arrival at the block's register that
 lies nearest the mean arrival of its clock, not from the clock port. Every

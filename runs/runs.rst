@@ -170,6 +170,19 @@ the figure.
      - 0 (10% reserve)
      - 0
      - 539.1 x 583.3 um, 73%
+   * - T9
+     - bcenc_top
+     - 3182fc9 to the tree and global route, 117d45c for the repair
+       stage, with the slice of S4c
+     - GDS; repair stage with 42 hold buffers and 20 repeaters, every
+       signal net routed again to 0 markers; two repeater nets left
+       without a wire (see ``top_route_05.rst``)
+     - -12.7 (final stage, SS); +15.0 at global route
+     - -16.7 (final stage)
+     - +3.7 (final stage); +9.4 at global route
+     - 0 (10% reserve)
+     - 0
+     - 539.1 x 583.3 um, 73%
 
 2 Function runs
 ===============
@@ -482,10 +495,17 @@ The function runs of the sign-off command are listed below.
      - ``.ci/run`` on a clean clone with an empty HOME, beside the top's
        route (C7) and its sign-off (C8)
      - Pass in 1,696 s and 2,002 s
+   * - C9
+     - both
+     - 9171664
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the top's
+       repair stage of T9
+     - Pass in 1,965 s
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
 ``slice_route_01.rst``, ``signoff_slice_01.rst``, ``top_route_01.rst``,
 ``top_route_02.rst``, ``slice_route_02.rst``, ``top_floorplan_03.rst``,
 ``top_ir_01.rst``, ``top_route_03.rst``, ``top_eco_01.rst``,
-``slice_route_03.rst`` and ``top_route_04.rst`` in this folder.
+``slice_route_03.rst``, ``top_route_04.rst`` and ``top_route_05.rst`` in
+this folder.

@@ -77,7 +77,89 @@ Run T9: the top from its tree again, with the causes of SO12's misses
   (DRT-1231) is run again with that cell's nets unrouted, the pin read
   from the route's own copied output.
 
-3 Results
-=========
+3 Run T9
+========
 
-(Filled in from the runs below.)
+T9 is commit 3182fc9 with the slice of run S4c, from the scan database of
+T8 through the tree, global route, route, repair stage (commits 9171664 and
+117d45c: the route passed to ``tee`` as a list, and the repeaters of
+section 4) and final stage. Figures from the stage logs and reports:
+
+===================================  ==================  ==================
+Figure                               T8                  T9
+===================================  ==================  ==================
+Port-gate leaves, dealer / egress    7 / 7               12 / 8 (largest
+                                                         group 50.0 um)
+``ctrl_clk`` ahead of its partners   -1.3 ps (all        87.1 ps (partners)
+at SS, tree stage                    registers, both
+                                     corners)
+``ctrl_clk`` ahead, global route     -10.2 ps (probe)    87.1 ps (probe)
+Setup / hold after the tree          -                   -49.6 / +5.7 ps
+Setup / hold / TNS at global route   +2.0 / +4.0 ps / 0  +15.0 / +9.4 ps / 0
+Slew repair at global route          1,120 buffers       1,496 buffers, 392
+                                                         resized
+Pins over the slew limit, global     3                   1
+route
+Route markers by pass                14,695 to 0         14,240, 1,711,
+                                                         954, 23, then 1
+                                                         for 44 passes
+Route time, peak memory              4,049 s, 25.2 GB    3,923 s, 25.0 GB
+Routed top, FF hold (flow)           -18.0 ps            -5.4 ps, 41
+                                                         endpoints
+Routed top, clock pins over 57 ps    1 leaf              1 (65.1 ps at TT,
+at TT (flow)                                             ``credit_out[0]``)
+Routed top, slew pins at SS (flow)   9                   3 (two scan
+                                                         outputs, one
+                                                         repeater input)
+Repair stage                         stopped (DRT-1231)  42 hold buffers,
+                                                         one clock buffer
+                                                         upsized, 20
+                                                         repeaters; every
+                                                         signal net routed
+                                                         again: 16,904,
+                                                         2,752, 2,279, 24,
+                                                         2, 2, 0 markers
+Repair stage time, peak memory       -                   4,693 s, 26.2 GB
+Final stage, SS and FF loaded        -                   setup -12.7 ps
+(flow's extraction)                                      (TNS -16.7), hold
+                                                         +3.7 ps
+===================================  ==================  ==================
+
+The last route marker of T9's route stage, a metal spacing on M2 beside
+slice 4 at (206.9, 329.9) um, went with the repair stage's route. The
+layout picture is ``pictures/bcenc_top_route_T9.png`` and the congestion
+map at global route ``pictures/bcenc_top_congestion_T9.png``.
+
+4 Findings on T9 and the changes that follow
+============================================
+
+- Slew: the repair stage's slew repair left two scan outputs that ran
+  about 570 um from their port buffer, which scan stitching had put beside
+  slice 2, to their pins on the south edge (0.39 ns), and a 171 um net
+  between two repeaters (0.33 ns). ``eco_slew.tcl`` now puts a BUFx8 every
+  60 um or less along such two-pin nets; T9 took 20 of them, and the
+  sign-off's slew check passed (SO13).
+- Open nets: two nets between those repeaters had no wire after the
+  route, which ended with no marker. They were made in the slew session,
+  before the repair stage's incremental route began, so they had no route
+  guide. The repair stage now routes the whole top globally again before
+  its detailed route, and stops if any net of two or more pins has no wire
+  after it (``eco_check_routed``; seen to fail on T9's final database with
+  these two nets, and to pass on the slice of S4c). Not yet run in a
+  repair stage.
+- Setup: the two endpoints that miss (-12.7 ps at SS) are again a slice
+  ``tile_data`` input at the end of a 42 fF net whose 0.48 ns edge the
+  slice's view times with 163 ps of setup, and one output of the first
+  merge node. ``eco_slew.tcl`` now repairs setup at SS on the routed
+  parasitics before the route; run alone on T9's routed database it read
+  -16.5 ps before and +14.1 ps after (changed nets estimated from
+  placement), with 2 cells changed. Not yet run in a repair stage.
+- Hold in shift: ``scan_in[33]`` reaches the scan input of
+  ``u_egress_output/egress_data[103]_reg`` directly; its register's clock
+  comes late against the port's reference register, and it misses hold
+  by 30.8 ps at SS (SO13). The repair stages repair hold with the
+  functional constraints, where the scan inputs are held. Open: a hold
+  pass with the shift constraints.
+- Flat timing (FT3, func at SS): setup -4.0 ps and hold -20.0 ps (TNS
+  -1,054 ps), the hold misses from slice 5's ``block_data`` registers into
+  merge node 1's entries. Open.

@@ -220,6 +220,10 @@ dict for {name net} $changed_nets {
 puts "cells new, resized or moved: $changed_cells; nets routed again: [dict size $changed_nets]"
 global_route -end_incremental -congestion_report_file $report_dir/8_eco_congestion.rpt
 if {$eco_route_all} {
+  # The slew session before this one made nets of its own, which the
+  # incremental route above does not know; at the top every net takes a
+  # new route guide, since every signal net is routed again in detail.
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/8_eco_congestion.rpt
   puts "signal nets routed again: [eco_unroute_signal_nets $block]"
 }
 
@@ -241,6 +245,7 @@ if {$design eq "bcenc_top"} {
 }
 set attempts [eco_detailed_route $block [list -output_drc $report_dir/8_eco_drc.rpt -verbose 1] $build_dir/logs/8_eco_route]
 puts "routed in $attempts attempt(s)"
+eco_check_routed $block
 check_antennas -report_file $report_dir/8_eco_antennas.rpt
 
 # The routed database is kept before the last checks, so that a failed

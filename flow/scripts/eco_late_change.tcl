@@ -518,6 +518,7 @@ if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
 }
 set attempts [eco_detailed_route $block $route_args $eco_dir/logs/eco_route]
 note "routed in $attempts attempt(s)"
+eco_check_routed $block
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
 global_connect

@@ -62,3 +62,23 @@ proc eco_detailed_route {block route_args log_stem} {
     puts "route attempt $attempt stopped at $pin; the nets of [$inst getName] lose their wires and the route runs again"
   }
 }
+
+# Stops if a net that connects two or more pins has no wire. The router
+# ends without a marker when it leaves a net unrouted: on the repair stage
+# of run T9 two nets of new repeaters, made in the slew session before the
+# incremental route began, had no route guide and no wire, which only the
+# sign-off's parasitics check showed (run SO13).
+proc eco_check_routed {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open] > 0} {
+    error "[llength $open] nets have no wire after the route: [lrange $open 0 9]"
+  }
+  puts "every net of two or more pins has a wire"
+}

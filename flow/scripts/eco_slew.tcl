@@ -148,6 +148,24 @@ puts "pins over the slew limit as read here: [sta::max_slew_violation_count]"
 
 # New and resized cells are listed for the hold stage, which legalizes them
 # and routes their nets again.
+# ----------------------------------------------------------------------------
+# Setup on routed parasitics
+# ----------------------------------------------------------------------------
+# Global route reads long nets faster than the routed top does: run T9 met
+# setup there with 15.0 ps in hand and missed by 12.7 ps after its route,
+# on a 42 fF net into a slice's tile_data pin whose 0.48 ns edge the
+# slice's view times with 163 ps of setup. Setup is repaired here at the
+# slow corner on the routed parasitics, with the test controls held off as
+# in the earlier stages; the changed cells are legalized and routed with
+# the hold buffers.
+set_case_analysis 0 [get_ports {scan_enable scan_in*}]
+if {[llength [get_ports -quiet test_mode]] > 0} {
+  set_case_analysis 0 [get_ports test_mode]
+}
+puts [format "setup before repair: %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+repair_timing -setup -setup_margin 5 -repair_tns 100
+puts [format "setup after repair: %.1f ps (changed nets estimated from placement)" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -9,23 +9,23 @@ Eight hardened encoder slices (`bcenc_slice`) sit under a top level
 (`bcenc_top`) that deals tiles round-robin, merges the encoded blocks and
 holds the AXI4-Lite registers.
 
-![Routed top, run T8](runs/pictures/bcenc_top_route_T8.png)
+![Routed top, run T9](runs/pictures/bcenc_top_route_T9.png)
 
 The block is not signed off at the top. Both levels run from RTL to GDS
 with the team's own flow, and the sign-off command has judged both in every
 check. The slice is signed off: SIGNOFF PASS with 28 checks passing on the
-layout of run S4c (run SO11, commit 11dc592). The top's latest layout, run
-T8 (commit 11dc592, with the slice of S4c), routes to zero markers, and its
-sign-off (run SO12) passes placement, grid, IR drop, DRC, LVS, routing,
-levels, equivalence, crossings, constraints, bench, coverage, power and
-gate-level simulation, and misses setup by 22.3 ps at 5 endpoints, hold by up to
-27.5 ps between the event counters and the register file, slew at 9 pins
-and clock-pin slew at 7 pins. Its last repair stage stopped in its route on
-a pin without access, so T8's final database is its routed one. The late
-change is scripted as an ECO on the routed top and reaches its budgets
-ahead of detailed route (run E3), but no run of it has finished, and
-`bcenc_top_eco` has no sign-off run. What is open is listed in
-`signoff/pending` and below.
+layout of run S4c (run SO11, commit 11dc592). The top's latest layout is run
+T9 (commit 3182fc9 to global route and 117d45c for its repair stage, with
+the slice of S4c): ``ctrl_clk`` is balanced to the registers that exchange
+data with it, the port-gate leaves are laid by halving, the repair stage
+routes every signal net again to zero markers, and its sign-off (run SO13)
+passes slew, which SO12 missed at 9 pins. SO13 still misses setup by 12.7
+ps at 2 endpoints and shift hold by 30.8 ps at one scan input, and two nets
+between new repeaters have no wire (the repair stage now checks for that).
+The late change is scripted as an ECO on the routed top and reaches its
+budgets ahead of detailed route (run E3, on T7), but no run of it has
+finished, and `bcenc_top_eco` has no sign-off run. What is open is listed
+in `signoff/pending` and below.
 
 ## Targets and results
 
