@@ -78,6 +78,14 @@ unset_case_analysis $test_ports
 if {[llength $test_mode_ports] > 0} {
   unset_case_analysis $test_mode_ports
 }
+# The top's scan inputs have no arrival under the functional constraints,
+# where they are held, so no repair stage saw their hold in shift: on run
+# T9 scan_in[33] missed by 30.8 ps at SS and 22.8 ps at FF into an egress
+# register's scan input (run SO13). They take the shift constraints'
+# earliest arrival here, 0 at the register nearest core_clk's mean.
+if {$design eq "bcenc_top"} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
+}
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "before: hold %.1f ps at the fast corner" $hold]
 
