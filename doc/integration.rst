@@ -300,24 +300,30 @@ layout and constraints.
 
 The top is not signed off; the slice is (SIGNOFF PASS, run SO11 on the
 layout of run S4c). The open sign-off items are as follows. The top's
-figures come from run SO12 on the layout of run T8.
+figures come from run SO13 on the layout of run T9.
 
 =================  ================================================================
 Item               State
 =================  ================================================================
-Top slack          Setup -22.3 ps at SS; hold -27.5 ps at SS and -18.0 ps at FF,
-                   event counters (``core_clk``) into ``axi_rdata`` (``ctrl_clk``)
-Flat timing        Setup -28.5 ps, hold -36.8 ps in func, -110.8 ps in shift (FT2,
-                   on T7; not run on T8)
-Top electrical     9 pins over the 0.32 ns slew limit at SS
-Top clocks         7 clock pins over 60 ps at TT, worst 103.6 ps
-Late budgets       Port clock-gate enables -68.3 and -114.6 ps at 490 and 450 ps
-                   on the routed base (LB2); ``ingress_ready`` +2.4 ps
+Top slack          Setup -12.7 ps at SS at 2 endpoints (a slice ``tile_data``
+                   input at the end of a long net, merge node 0); hold in shift
+                   -30.8 ps at SS from ``scan_in[33]`` into an egress register
+Top wiring         Two nets between repeaters of the repair stage have no wire
+                   (parasitics, routing and LVS fail on them)
+Top clocks         One clock pin at 62.0 ps against 60 ps at TT
+                   (``gen_far.u_ingress_far/credit_out[0]_reg``)
+Flat timing        Setup -4.0 ps (func, SS); hold -20.0 ps (SS) and -19.1 ps
+                   (FF) in func and shift, from slice 5's ``block_data`` into
+                   merge node 1 (FT3, on T9)
+Late budgets       Port clock-gate enables -107.3 and -108.3 ps at 490 and
+                   450 ps on the routed base (LB3, on T9); ``ingress_ready``
+                   -8.9 ps
 Late change        No run of ``make top-eco`` has finished its route and
                    ``bcenc_top_eco`` has no sign-off run
 Top mutants        23 of 30 caught against 26, no port sequence shows the rest
 =================  ================================================================
 
-The top's IR drop, DRC on 638 sampled windows, LVS, routing, levels,
-port-register skew and constraints pass in run SO12; the IR figures of
-section 4 (1.24% on VDD, 1.34% on VSS) are those of run SO8 on T7.
+The top's IR drop (1.26% on VDD, 1.36% on VSS), DRC on 638 sampled
+windows, slew, levels, port-register skew and constraints pass in run
+SO13; the IR figures of section 4 (1.24% on VDD, 1.34% on VSS) are those of
+run SO8 on T7.

@@ -495,12 +495,45 @@ The function runs of the sign-off command are listed below.
      - ``.ci/run`` on a clean clone with an empty HOME, beside the top's
        route (C7) and its sign-off (C8)
      - Pass in 1,696 s and 2,002 s
+   * - SO13
+     - bcenc_top
+     - 117d45c, on the top of run T9
+     - every check, ``--record``, -j 8
+     - Fail: 22 checks pass, DRC and IR among them; routing, LVS and
+       parasitics fail on two open nets; electrical fails on its stale
+       pending row alone (slew passes). Open: slack (setup -12.7 ps,
+       shift hold -30.8 ps at SS), clocks (one pin at 62.0 ps), mutants;
+       see ``top_route_05.rst``
+   * - FT3
+     - both
+     - 117d45c, on the top of T9 and the slice of S4c
+     - ``make flat-timing``
+     - Fail: setup -4.0 ps (func, SS); hold -20.0 ps (SS) and -19.1 ps
+       (FF) in func and shift
+   * - LB3
+     - bcenc_top
+     - 117d45c, on the top of run T9
+     - ``make top-late-budget``
+     - Fail at SS: ``ingress_valid`` -107.3 ps, ``egress_ready``
+       -108.3 ps at the port-gate enables, ``ingress_ready`` -8.9 ps;
+       egress outputs +201.4 ps; hold passes
+   * - V2
+     - bcenc_slice
+     - 208cad9, on the slice of S4c
+     - ``make handoff-slice handoff-check-slice``
+     - Pass: views built and read back (HANDOFF bcenc_slice PASS)
    * - C9
      - both
      - 9171664
      - ``.ci/run`` on a clean clone with an empty HOME, beside the top's
        repair stage of T9
      - Pass in 1,965 s
+   * - C10
+     - both
+     - 723a535
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the top's
+       sign-off and a repair-stage trial
+     - Pass in 3,733 s
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,

@@ -163,3 +163,43 @@ map at global route ``pictures/bcenc_top_congestion_T9.png``.
 - Flat timing (FT3, func at SS): setup -4.0 ps and hold -20.0 ps (TNS
   -1,054 ps), the hold misses from slice 5's ``block_data`` registers into
   merge node 1's entries. Open.
+
+5 Sign-off SO13 and the project's own checks on T9
+==================================================
+
+SO13 is ``signoff run signoff/bcenc_top.toml -j 8 --record`` on the top of
+T9 (every check). Verdict SIGNOFF FAIL: 22 checks pass; routing, LVS and
+parasitics fail on the two open nets of section 4, and electrical on its
+pending row alone, which the slew fix made stale (removed); slack, clocks
+and mutants are open.
+
+===============================  ==========================  ==========================
+Figure                           SO12 (T8)                   SO13 (T9)
+===============================  ==========================  ==========================
+Setup, func SS                   -22.3 ps, 5 endpoints       -12.7 ps, 2 endpoints
+Hold, func SS / TT / FF          -27.5 / -19.9 / -18.0 ps    +11.0 / +7.6 / +3.7 ps
+Hold, shift SS / TT / FF         -27.5 ps at SS              -30.8 / -24.5 / -22.8 ps
+                                                             (``scan_in[33]``, one
+                                                             endpoint)
+Slew pins over 0.32 ns           9 at SS, 1 at TT and FF     none
+Clock pins over 60 ps at TT      7, worst 103.6 ps           1, 62.0 ps
+Open nets (routing, LVS,         none                        2
+parasitics)
+DRC, kit deck, 638 windows       pass                        pass
+IR drop VDD / VSS                pass                        1.26% / 1.36%
+Power, workload at 943 ps        400.3 mW                    400.3 mW
+Mutants                          23/30, 17/20                23/30, 17/20
+===============================  ==========================  ==========================
+
+The project's own checks on T9 and the slice of S4c:
+
+- FT3 (``make flat-timing``): fail. Func: setup -4.0 ps at SS; hold
+  -20.0 ps (SS) and -19.1 ps (FF). Shift: hold -20.0 ps (SS) and -19.1 ps
+  (FF). The hold misses run from slice 5's ``block_data`` registers into
+  merge node 1's entries.
+- LB3 (``make top-late-budget``): fail at SS. ``ingress_valid`` to the
+  dealer's port-gate enable -107.3 ps, ``egress_ready`` to the egress
+  port-gate enable -108.3 ps, ``ingress_ready`` -8.9 ps; egress outputs
+  +201.4 ps; hold at FF passes.
+- ``make handoff-slice handoff-check-slice`` on S4c: views built and read
+  back, HANDOFF bcenc_slice PASS.

@@ -41,20 +41,20 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 | Slice clock-pin slew, TT                 | at most 60 ps        | pass                          | SO11    |
 | Slice power, workload at 943 ps          | reported             | 48.7 mW                       | SO11    |
 | Slice die area                           | at most 27,600 um2   | 27,518 um2 (159.2 x 172.8 um) | SO11    |
-| Top setup, sign-off, SS                  | 943 ps               | -22.3 ps at 5 of 19,448 endpoints (open) | SO12 |
-| Top hold, sign-off, func                 | 8 ps uncertainty     | -27.5 ps SS, -18.0 ps FF (open) | SO12  |
-| Top hold, sign-off, shift                | 8 ps uncertainty     | -27.5 ps SS, event counters to the register file (open) | SO12 |
-| Top global route                         | no overflow          | none; +2.0 ps setup, +4.0 ps hold after repair | T8 |
-| Top detailed route                       | no marker            | none                          | T8, SO12 |
-| Top static IR drop                       | at most 2.5%         | pass (1.24% VDD, 1.34% VSS on T7)           | SO12, SO8 |
-| Top DRC (kit deck, sampled windows)      | clean                | pass, no marker on 638 of 3,186 windows                       | SO12    |
-| Top LVS                                  | clean                | pass                          | SO12    |
-| Top clocks: port skew, clock-pin slew    | 47.2 ps, 60 ps at TT | port skew passes; 7 pins over, worst 103.6 ps (open) | SO12 |
-| Top slew, SS                             | 0.32 ns              | 9 pins over (open)            | SO12    |
-| Top power, workload at 943 ps            | reported             | 400.3 mW                     | SO12    |
+| Top setup, sign-off, SS                  | 943 ps               | -12.7 ps at 2 of 19,448 endpoints (open) | SO13 |
+| Top hold, sign-off, func                 | 8 ps uncertainty     | +11.0 ps SS, +3.7 ps FF       | SO13    |
+| Top hold, sign-off, shift                | 8 ps uncertainty     | -30.8 ps SS, scan_in[33] to an egress register (open) | SO13 |
+| Top global route                         | no overflow          | none; +15.0 ps setup, +9.4 ps hold after repair | T9 |
+| Top detailed route                       | no marker, no open   | no marker; 2 nets of the repair stage without a wire (open) | T9, SO13 |
+| Top static IR drop                       | at most 2.5%         | 1.26% VDD, 1.36% VSS          | SO13    |
+| Top DRC (kit deck, sampled windows)      | clean                | pass, no marker on 638 of 3,186 windows | SO13 |
+| Top LVS                                  | clean                | 2 opens, the nets above (open) | SO13   |
+| Top clocks: port skew, clock-pin slew    | 47.2 ps, 60 ps at TT | port skew passes; 1 pin at 62.0 ps (open) | SO13 |
+| Top slew, SS                             | 0.32 ns              | pass                          | SO13    |
+| Top power, workload at 943 ps            | reported             | 400.3 mW                      | SO13    |
 | Top die area (bounding box)              | at most 315,000 um2  | 314,476 um2 (539.1 x 583.3 um) | T7, SO8 |
-| Late budgets on the routed base          | 490 ps / 450 ps      | ingress -68.3 ps, ingress_ready +2.4 ps, egress_ready -114.6 ps at SS (open); the late change's port paths -0.5 ps before its detailed route | LB2, E3 |
-| Flat timing, both netlists               | 943 ps               | setup -28.5 ps SS; hold -36.8 ps (func, SS) to -110.8 ps (shift, SS) on T7 and S3 (open; not run on T8) | FT2 |
+| Late budgets on the routed base          | 490 ps / 450 ps      | ingress -107.3 ps, ingress_ready -8.9 ps, egress_ready -108.3 ps at SS (open); the late change's port paths -0.5 ps before its detailed route on T7 | LB3, E3 |
+| Flat timing, both netlists               | 943 ps               | setup -4.0 ps SS; hold -20.0 ps SS, -19.1 ps FF, func and shift, on T9 and S4c (open) | FT3 |
 | Scan flush of the routed netlists        | every chain          | 36 chains, 101,512 registers, pass | SF4 |
 | Four-state reset run, routed netlists    | no unknown output    | pass                          | X4      |
 | `slice_tile_cycles`                      | at most 2,200        | 2,088                         | SO7     |
@@ -71,9 +71,9 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 `build/handoff/<design>/`: GDS, LEF, Liberty at SS, TT and FF, the netlist,
 SPEF at each corner and SDC for `func` and `shift`
 (`doc/integration.rst`, section 7, lists each view with its target).
-`make handoff-check` reads every view back. The views of the slice and the
-base top were built from the routed databases of runs S3 and T7 and read
-back without errors (run V1). The late-change revision has no routed
+`make handoff-check` reads every view back. The slice's views were built
+from the routed database of S4c and read back without errors (run V2);
+those of the base top were last built from T7 (run V1). The late-change revision has no routed
 database yet, so it has no views. The integration notes
 (`doc/integration.rst`) give ports, budgets in both revisions, outline,
 pins, supply grid, bumps, scan chains and SRAM models. The late change is
@@ -84,36 +84,39 @@ and equivalence proof as make targets and its sign-off configuration in
 ## What is closed and what is open
 
 Closed at this revision: the slice, SIGNOFF PASS in every check (run
-SO11 on the layout of S4c); the top's global route without overflow and a
-detailed route to zero markers (T8), its placement, grid, IR drop, DRC on
-the sampled windows, LVS, routing, levels, port-register skew, constraints in both modes, crossings,
-equivalence, rtl, bench, coverage, power and gate-level simulation (SO12),
-the scan flush and four-state reset run of the routed netlists (SF4, X4)
-and its own layout figures (M5).
+SO11 on the layout of S4c); the top's global route without overflow
+(T9), its placement, grid, IR drop, DRC on the sampled windows, levels,
+port-register skew, slew, hold in func at every corner, constraints in
+both modes, crossings, equivalence, rtl, bench, coverage, power and
+gate-level simulation (SO13), the scan flush and four-state reset run of
+the routed netlists of T8 (SF4, X4) and its own layout figures (M5).
 
 Open, with every miss also in `signoff/pending`:
 
-- Top timing (SO12 on T8): setup -22.3 ps at 5 endpoints (the far ingress
-  stage into slice 6, merge node 0's outputs); hold -27.5 ps at SS and
-  -18.0 ps at FF from the event counters on `core_clk` into the register
-  file on `ctrl_clk`, whose trees share no path; 9 pins over the slew
-  limit, seven of them far-ingress inverters driving two slices. The last
-  repair stage (29 hold buffers at FF, one leaf buffer upsized) stopped in
-  its detailed route on a pin without access (DRT-1231), so T8's final
-  database lacks it. The stage now routes the nets of the cells beside each
-  changed cell again and retries on that error; that version had not
-  finished a run when this revision was written. It repairs hold at FF
-  alone, and the SS misses between the two clocks need an SS pass as well.
-  Flat timing was last run on T7 (FT2) and misses by the same kinds of path.
-- Top clock-pin slew: 7 pins over 60 ps at TT, worst 103.6 ps, on the
-  first leaf buffer of the dealer's port clock gate (21 registers), which
-  the tree stage now lays one buffer deep for the late budgets.
-- Late change: on the routed base T8, the enables of the two port clock
-  gates miss 490 and 450 ps by 68.3 and 114.6 ps (run LB2), and
-  `ingress_ready` passes. The late change takes the base's hold buffers off
-  the `egress_ready` stem and repairs the port paths to -0.5 ps ahead of
-  its detailed route (run E3 on T7); no run of it has finished its route,
-  so `bcenc_top_eco` has no sign-off run.
+- Top timing (SO13 on T9): setup -12.7 ps at 2 endpoints (a slice
+  `tile_data` input at the end of a long net, whose slow edge the slice's
+  view times with 163 ps of setup, and merge node 0); hold in shift
+  -30.8 ps at SS from `scan_in[33]` into an egress register, which no
+  repair stage saw, since they repair hold under the functional
+  constraints. The repair stage now repairs setup at SS on the routed
+  parasitics and gives the scan inputs their shift-mode arrival; neither
+  has run in a finished stage yet.
+- Top wiring: two nets between repeaters of T9's repair stage have no
+  wire (routing, LVS and parasitics fail on them). They were made before
+  the stage's incremental global route and had no route guide. The stage
+  now routes the whole top globally before its detailed route and stops
+  on any net without a wire.
+- Top clock-pin slew: one pin at 62.0 ps against 60 ps at TT, on a zone
+  leaf that the repair stage upsized from BUFx12 to BUFx12f.
+- Flat timing (FT3 on T9): setup -4.0 ps; hold -20.0 ps from slice 5's
+  outputs into merge node 1, which the top times through the slice's view.
+- Late change: on the routed base T9, the enables of the two port clock
+  gates miss 490 and 450 ps by 107.3 and 108.3 ps and `ingress_ready` by
+  8.9 ps (run LB3). The late change takes the base's hold buffers off the
+  `egress_ready` stem and repairs the port paths to -0.5 ps ahead of its
+  detailed route (run E3 on T7); it now routes every signal net again and
+  keeps the clock wires, and no run of it has finished its route, so
+  `bcenc_top_eco` has no sign-off run.
 - Top mutants: 23 of 30 over all modules against 26; the seven survivors
   change no port in any sequence found (run SO8, F11).
 
