@@ -504,6 +504,13 @@ The function runs of the sign-off command are listed below.
        pending row alone (slew passes). Open: slack (setup -12.7 ps,
        shift hold -30.8 ps at SS), clocks (one pin at 62.0 ps), mutants;
        see ``top_route_05.rst``
+   * - SO14p
+     - bcenc_top
+     - 14afc27, on trial T10 (T9's route with the new repair stage)
+     - ``--only slack,parasitics,clocks,electrical``
+     - Slack passes every timing item (setup +12.8 ps, hold +2.1 ps),
+       parasitics and electrical pass (stale pending rows aside); clocks
+       open, one pin at 67.1 ps at TT; other checks not run
    * - FT3
      - both
      - 117d45c, on the top of T9 and the slice of S4c

@@ -203,3 +203,26 @@ The project's own checks on T9 and the slice of S4c:
   +201.4 ps; hold at FF passes.
 - ``make handoff-slice handoff-check-slice`` on S4c: views built and read
   back, HANDOFF bcenc_slice PASS.
+
+6 Trial T10: the new repair stage on T9's routed top
+====================================================
+
+T10 runs the repair stage and final stage of commit 14afc27 on T9's routed
+database, in a scratch checkout (commands of the ``8_eco.odb`` and
+``final.gds`` rules). Setup at SS on routed parasitics -16.5 to +14.1 ps
+(its estimate), 62 hold buffers against -20.6 ps at FF with the scan
+inputs' shift arrival, 20 repeaters, one clock leaf upsized; full global
+route, every signal net routed again 16,928, 2,729, 2,180, then 17, 1, 1
+and 0 markers, in one attempt (5,540 s, 26.0 GB); "every net of two or
+more pins has a wire". Final stage (SS and FF): setup +22.2 ps, hold
++3.4 ps, TNS 0.
+
+SO14p is ``signoff run signoff/bcenc_top.toml --only
+slack,parasitics,clocks,electrical`` on T10, with the pending rows of
+14afc27: slack passes 30 of 30 timing items (setup +12.8 ps, hold
++2.1 ps, func and shift at every corner) and fails only on its stale
+pending row; parasitics passes apart from its stale row; electrical
+passes; clocks is open on one pin at 67.1 ps at TT
+(``gen_far.u_ingress_far/credit_out[0]_reg``). The other checks were not
+run on T10, and T10 is not in the build of main: ``make top-final`` there
+reruns the repair stage from T9's route.
