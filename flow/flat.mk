@@ -45,6 +45,29 @@ flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
 	  echo "flat timing FAIL"; exit 1; fi
 
 # ----------------------------------------------------------------------------
+# The late change's revision, against its final budgets
+# ----------------------------------------------------------------------------
+FLAT_ECO := $(BUILD)/flat_eco
+
+.PHONY: flat-timing-eco
+flat-eco-run-%:
+	@mkdir -p $(FLAT_ECO)
+	@echo "flat timing of the late change $*"
+	@$(call flat_command,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_ECO)/$*.log,\
+	  FLAT_SDC=flow/constraints/bcenc_top_eco.$(word 1,$(subst _, ,$*)).sdc \
+	  FLAT_TOP_NETLIST=$(BUILD)/bcenc_top_eco/final.v \
+	  FLAT_TOP_SPEF=$(BUILD)/bcenc_top_eco/final_$(word 2,$(subst _, ,$*)).spef); \
+	  echo $$? > $(FLAT_ECO)/$*.status
+
+flat-timing-eco: $(addprefix flat-eco-run-,$(FLAT_RUNS))
+	@for run in $(FLAT_RUNS); do \
+	  grep -h '^FIGURE\|^FLAT' $(FLAT_ECO)/$$run.log; \
+	  echo "$$run $$(tail -1 $(FLAT_ECO)/$$run.time)"; \
+	done
+	@if grep -qvx 0 $(foreach run,$(FLAT_RUNS),$(FLAT_ECO)/$(run).status); then \
+	  echo "flat timing of the late change FAIL"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Self-test on bad inputs
 # ----------------------------------------------------------------------------
 

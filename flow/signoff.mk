@@ -4,16 +4,20 @@
 
 SIGNOFF_JOBS := 8
 
-.PHONY: signoff signoff-slice signoff-top signoff-own
+.PHONY: signoff signoff-slice signoff-top signoff-top-eco signoff-own
 
-# The top's levels check reads the slice's whole run, so the slice goes first.
-signoff: signoff-slice signoff-top signoff-own
+# The top's levels check reads the slice's whole run, so the slice goes
+# first; the late change is judged after the base that it starts from.
+signoff: signoff-slice signoff-top signoff-top-eco signoff-own
 
 signoff-slice: slice-final
 	signoff run signoff/bcenc_slice.toml -j $(SIGNOFF_JOBS) --record
 
 signoff-top: top-final top-bumps signoff-slice
 	signoff run signoff/bcenc_top.toml -j $(SIGNOFF_JOBS) --record
+
+signoff-top-eco: top-eco signoff-top
+	signoff run signoff/bcenc_top_eco.toml -j $(SIGNOFF_JOBS) --record
 
 # Flat timing, the four-state reset run, the scan flush and the physical
 # figures that the sign-off command does not measure

@@ -86,6 +86,60 @@ if {[llength $test_mode_ports] > 0} {
 if {$design eq "bcenc_top"} {
   set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
 }
+
+# Hold through the slices, as flat timing reads it. A slice's view gives
+# each output one clock-to-output, the slice's late one, so the top reads
+# the slices' outputs 31 to 82 ps later at the fast corner than flat timing
+# does with the slices' netlists and parasitics (run T10: 505 endpoints
+# under 10 ps flat; 177 of them missed hold flat by up to 18.6 ps, and read
+# +34 ps or more here). Flat timing of the routed top at the fast corner,
+# earlier in this stage, lists each endpoint under 20 ps; each register
+# that the view reads better takes the difference as hold uncertainty on
+# its clock pin, above the constraints' own. A pin's uncertainty replaces
+# the clock's.
+if {$design eq "bcenc_top"} {
+  set file [open $::env(ECO_FLAT_HOLD)]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  if {![regexp {^endpoints ([0-9]+)$} [lindex $lines end] -> listed] || $listed != [llength $lines] - 1} {
+    error "$::env(ECO_FLAT_HOLD) is cut short or has no count line"
+  }
+  set file [open $func_sdc]
+  set found [regexp {set_clock_uncertainty -hold +([0-9.]+)} [read $file] -> hold_uncertainty]
+  close $file
+  if {!$found} {
+    error "no hold uncertainty in $func_sdc"
+  }
+  set gaps [dict create]
+  set outside 0
+  foreach line [lrange $lines 0 end-1] {
+    lassign $line name flat_slack
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      # An output port, whose hold the port budget sets.
+      incr outside
+      continue
+    }
+    set gap [expr {[get_property $pin slack_min] - $flat_slack}]
+    if {$gap <= 0.5} continue
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name==CLK"]
+    if {[llength $clock_pin] != 1} {
+      error "no single clock pin on the cell of $name"
+    }
+    set key [get_full_name $clock_pin]
+    if {![dict exists $gaps $key] || [dict get $gaps $key] < $gap} {
+      dict set gaps $key $gap
+    }
+  }
+  set largest 0
+  dict for {key gap} $gaps {
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $gap}] [get_pins $key]
+    set largest [expr {max($largest, $gap)}]
+  }
+  puts [format "flat hold list: %d endpoints, %d of them ports; %d clock pins take up to %.1f ps more hold uncertainty" \
+    $listed $outside [dict size $gaps] $largest]
+}
+
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "before: hold %.1f ps at the fast corner" $hold]
 
@@ -149,8 +203,19 @@ global_route -start_incremental
 # Clock tree buffers
 # ----------------------------------------------------------------------------
 # A tree buffer whose sinks came near the clock slew limit takes the next
-# larger buffer of its flavour, and is legalized with the new cells.
+# larger buffer of its flavour, and is legalized with the new cells. Where
+# the buffer has sinks more than clock_split_um from it (Manhattan), those
+# sinks go instead to a new buffer of the same master at their centre, fed
+# from the buffer's own input net, so that their latency stays that of a
+# leaf. On run T10 a zone leaf with sinks from 68 um west to 31 um east of
+# it gave the far sink 65.1 ps of slew as a BUFx12 and 67.1 ps as a
+# BUFx12f, against 60 ps at TT: the wire, not the drive, set the slew
+# (run SO14p).
+set clock_split_um 60
 set buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set split_nets {}
+set split_count 0
 foreach name $clock_drivers {
   # The timer prints a slash inside an instance name without its escape.
   set inst [$block findInst $name]
@@ -159,6 +224,46 @@ foreach name $clock_drivers {
   }
   if {$inst eq "NULL"} {
     error "no clock tree buffer $name"
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL"} {
+    error "clock tree buffer $name has an unconnected pin"
+  }
+  lassign [$inst getLocation] x0 y0
+  set far {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) > $clock_split_um * $dbu} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] > 0} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set split_name "clock_split_$split_count"
+    incr split_count
+    set split [odb::dbInst_create $block [$inst getMaster] $split_name]
+    $split setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $split setPlacementStatus PLACED
+    set split_net [odb::dbNet_create $block "${split_name}_net"]
+    $split_net setSigType CLOCK
+    [$split findITerm A] connect $in_net
+    [$split findITerm Y] connect $split_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    # The leaf's own net lost sinks that its wire still reaches.
+    lappend split_nets $out_net
+    puts "$name: [llength $far] sinks beyond $clock_split_um um to $split_name"
+    continue
   }
   set master [[$inst getMaster] getName]
   if {![regexp {^BUFx([0-9]+f?)_(.*)$} $master -> size flavour]} {
@@ -206,6 +311,11 @@ foreach inst [$block getInsts] {
       dict set changed_nets [$net getName] $net
     }
   }
+}
+
+# So are the nets of leaves that gave sinks to a split.
+foreach net $split_nets {
+  dict set changed_nets [$net getName] $net
 }
 
 # Nets at a marker that the detailed router left are routed again too.

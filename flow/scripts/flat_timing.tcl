@@ -249,6 +249,42 @@ foreach side {max min} {
 }
 puts "timed [elapsed]"
 
+# For the top's repair stage: each endpoint outside the slices whose
+# worst hold path starts inside one and has under FLAT_HOLD_BELOW ps of
+# slack, with that slack, in a file that ends with a count line, so that a
+# list cut short is seen. The top reads its other paths as this run does.
+if {[info exists ::env(FLAT_HOLD_OUT)]} {
+  set below $::env(FLAT_HOLD_BELOW)
+  set prefixes {}
+  foreach slice $slices {
+    lappend prefixes "[get_full_name $slice]/"
+  }
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $below]
+  set listed 0
+  set file [open $::env(FLAT_HOLD_OUT).new w]
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set from_slice 0
+    set in_slice 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $start] == 0} {
+        set from_slice 1
+      }
+      if {[string first $prefix $end] == 0} {
+        set in_slice 1
+      }
+    }
+    if {!$from_slice || $in_slice} continue
+    puts $file [format "%s %.2f" $end [get_property $path slack]]
+    incr listed
+  }
+  puts $file "endpoints $listed"
+  close $file
+  file rename -force $::env(FLAT_HOLD_OUT).new $::env(FLAT_HOLD_OUT)
+  puts "hold list: $listed of [llength $paths] endpoints under $below ps start in a slice and end outside [elapsed]"
+}
+
 # ----------------------------------------------------------------------------
 # Clock latency and skew
 # ----------------------------------------------------------------------------
