@@ -81,7 +81,7 @@ $(TOP_STAMP)/route.sha256: $(TOP)/7_grt.odb $(TOP_SLICE_VIEWS) FORCE
 	$(call content_stamp,$(TOP)/7_grt.odb $(TOP_SLICE_VIEWS) flow/scripts/route.tcl $(TOP_BACKEND))
 
 $(TOP_STAMP)/eco.sha256: $(TOP)/8_route.odb $(TOP_SLICE_VIEWS) $(SLICE)/final.gds FORCE
-	$(call content_stamp,$(TOP)/8_route.odb $(TOP_SLICE_VIEWS) $(SLICE)/final.v $(SLICE)/final_FF.spef flow/scripts/extract.tcl flow/scripts/flat_timing.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_slew.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(TOP_BACKEND))
+	$(call content_stamp,$(TOP)/8_route.odb $(TOP_SLICE_VIEWS) $(SLICE)/final.v $(SLICE)/final_SS.spef $(SLICE)/final_FF.spef flow/scripts/extract.tcl flow/scripts/flat_timing.tcl flow/scripts/eco_flat_hold.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_slew.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(TOP_BACKEND))
 
 $(TOP_STAMP)/final.sha256: $(TOP)/8_eco.odb $(SLICE)/final.gds $(TOP_SLICE_VIEWS) FORCE
 	$(call content_stamp,$(TOP)/8_eco.odb $(SLICE)/final.gds $(TOP_SLICE_VIEWS) flow/scripts/final.tcl flow/scripts/stream.py $(TOP_BACKEND))
@@ -132,18 +132,24 @@ $(TOP)/7_grt.odb: $(TOP_STAMP)/grt.sha256
 $(TOP)/8_route.odb: $(TOP_STAMP)/route.sha256
 	$(RUN) $(TOP_LOG)/8_route.time env LEVEL=top $(TOP_OPENROAD) -log $(TOP_LOG)/8_route.log flow/scripts/route.tcl > /dev/null
 
+# The repair stage's flat timing of the routed top at one corner, which
+# lists the endpoints under 20 ps that slices feed (eco_flat_hold.tcl)
+eco_flat_hold_settings = FLAT_TOP_NETLIST=$(TOP)/8_eco_before.v FLAT_TOP_SPEF=$(TOP)/8_eco_before.spef \
+  FLAT_SLICE_NETLIST=$(SLICE)/final.v FLAT_SLICE_SPEF=$(SLICE)/final_$(1).spef FLAT_SPEF_OPTIONAL=0 \
+  FLAT_HOLD_OUT=$(TOP)/8_eco_flat_hold_$(1).txt FLAT_HOLD_BELOW=20
+
 $(TOP)/8_eco.odb: $(TOP_STAMP)/eco.sha256
 	env LEVEL=top EXTRACT_DB=$(TOP)/8_route.odb EXTRACT_SPEF=$(TOP)/8_eco_before.spef \
 	  EXTRACT_VERILOG=$(TOP)/8_eco_before.v \
 	  $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_extract.log flow/scripts/extract.tcl > /dev/null
-	rm -f $(TOP)/8_eco_flat_hold.txt
-	-$(call flat_command,func,FF,$(TOP_LOG)/8_eco_flat_hold.log,FLAT_TOP_NETLIST=$(TOP)/8_eco_before.v \
-	  FLAT_TOP_SPEF=$(TOP)/8_eco_before.spef FLAT_SLICE_NETLIST=$(SLICE)/final.v FLAT_SLICE_SPEF=$(SLICE)/final_FF.spef \
-	  FLAT_SPEF_OPTIONAL=0 FLAT_HOLD_OUT=$(TOP)/8_eco_flat_hold.txt FLAT_HOLD_BELOW=20)
-	test -s $(TOP)/8_eco_flat_hold.txt
+	rm -f $(TOP)/8_eco_flat_hold_SS.txt $(TOP)/8_eco_flat_hold_FF.txt
+	-$(call flat_command,func,SS,$(TOP_LOG)/8_eco_flat_hold_SS.log,$(call eco_flat_hold_settings,SS))
+	-$(call flat_command,func,FF,$(TOP_LOG)/8_eco_flat_hold_FF.log,$(call eco_flat_hold_settings,FF))
+	test -s $(TOP)/8_eco_flat_hold_SS.txt && test -s $(TOP)/8_eco_flat_hold_FF.txt
 	env LEVEL=top $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_clock.log flow/scripts/eco_clock.tcl > /dev/null
-	env LEVEL=top $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_slew.log flow/scripts/eco_slew.tcl > /dev/null
-	$(RUN) $(TOP_LOG)/8_eco.time env LEVEL=top ECO_FLAT_HOLD=$(TOP)/8_eco_flat_hold.txt \
+	env LEVEL=top ECO_FLAT_HOLD=$(TOP)/8_eco_flat_hold_SS.txt \
+	  $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_slew.log flow/scripts/eco_slew.tcl > /dev/null
+	$(RUN) $(TOP_LOG)/8_eco.time env LEVEL=top ECO_FLAT_HOLD=$(TOP)/8_eco_flat_hold_FF.txt \
 	  $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco.log flow/scripts/eco.tcl > $(TOP_LOG)/8_eco.out
 
 $(TOP)/final.gds: $(TOP_STAMP)/final.sha256

@@ -87,57 +87,11 @@ if {$design eq "bcenc_top"} {
   set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in*]
 }
 
-# Hold through the slices, as flat timing reads it. A slice's view gives
-# each output one clock-to-output, the slice's late one, so the top reads
-# the slices' outputs 31 to 82 ps later at the fast corner than flat timing
-# does with the slices' netlists and parasitics (run T10: 505 endpoints
-# under 10 ps flat; 177 of them missed hold flat by up to 18.6 ps, and read
-# +34 ps or more here). Flat timing of the routed top at the fast corner,
-# earlier in this stage, lists each endpoint under 20 ps; each register
-# that the view reads better takes the difference as hold uncertainty on
-# its clock pin, above the constraints' own. A pin's uncertainty replaces
-# the clock's.
+# Hold through the slices, as flat timing reads it at the fast corner
+# (eco_flat_hold.tcl).
 if {$design eq "bcenc_top"} {
-  set file [open $::env(ECO_FLAT_HOLD)]
-  set lines [split [string trim [read $file]] "\n"]
-  close $file
-  if {![regexp {^endpoints ([0-9]+)$} [lindex $lines end] -> listed] || $listed != [llength $lines] - 1} {
-    error "$::env(ECO_FLAT_HOLD) is cut short or has no count line"
-  }
-  set file [open $func_sdc]
-  set found [regexp {set_clock_uncertainty -hold +([0-9.]+)} [read $file] -> hold_uncertainty]
-  close $file
-  if {!$found} {
-    error "no hold uncertainty in $func_sdc"
-  }
-  set gaps [dict create]
-  set outside 0
-  foreach line [lrange $lines 0 end-1] {
-    lassign $line name flat_slack
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} {
-      # An output port, whose hold the port budget sets.
-      incr outside
-      continue
-    }
-    set gap [expr {[get_property $pin slack_min] - $flat_slack}]
-    if {$gap <= 0.5} continue
-    set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name==CLK"]
-    if {[llength $clock_pin] != 1} {
-      error "no single clock pin on the cell of $name"
-    }
-    set key [get_full_name $clock_pin]
-    if {![dict exists $gaps $key] || [dict get $gaps $key] < $gap} {
-      dict set gaps $key $gap
-    }
-  }
-  set largest 0
-  dict for {key gap} $gaps {
-    set_clock_uncertainty -hold [expr {$hold_uncertainty + $gap}] [get_pins $key]
-    set largest [expr {max($largest, $gap)}]
-  }
-  puts [format "flat hold list: %d endpoints, %d of them ports; %d clock pins take up to %.1f ps more hold uncertainty" \
-    $listed $outside [dict size $gaps] $largest]
+  source flow/scripts/eco_flat_hold.tcl
+  puts [apply_flat_hold_margins $::env(ECO_FLAT_HOLD) $func_sdc]
 }
 
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]

@@ -166,6 +166,22 @@ puts [format "setup before repair: %.1f ps" [expr {[sta::worst_slack_cmd max] * 
 repair_timing -setup -setup_margin 5 -repair_tns 100
 puts [format "setup after repair: %.1f ps (changed nets estimated from placement)" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 
+# ----------------------------------------------------------------------------
+# Hold through the slices at the slow corner
+# ----------------------------------------------------------------------------
+# The slow corner's flat hold list sets the margins (eco_flat_hold.tcl), and
+# hold is repaired here with this corner's setup in view; the fast corner's
+# repair follows in the hold stage. The new buffers are legalized and
+# routed there with the other changed cells.
+if {$design eq "bcenc_top"} {
+  source flow/scripts/eco_flat_hold.tcl
+  puts [apply_flat_hold_margins $::env(ECO_FLAT_HOLD) $func_sdc]
+  puts [format "hold before repair at SS: %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  repair_timing -hold -hold_margin 5 {*}$hold_repair_args
+  puts [format "hold after repair at SS: %.1f ps, setup %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
