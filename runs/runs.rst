@@ -183,6 +183,29 @@ the figure.
      - 0 (10% reserve)
      - 0
      - 539.1 x 583.3 um, 73%
+   * - T10
+     - bcenc_top
+     - 14afc27 repair stage on T9's route, in a scratch checkout (trial)
+     - GDS; 62 hold buffers, 20 repeaters, every signal net routed again
+       to 0 markers, every net wired
+     - +22.2 (final stage, SS)
+     - 0
+     - +3.4 (final stage)
+     - \-
+     - 0
+     - 539.1 x 583.3 um, 73%
+   * - T11
+     - bcenc_top
+     - 6200e6e repair stage on T9's route, with the slice of S4c
+     - GDS; hold repaired against flat timing at FF (3,870 hold
+       buffers), one far clock sink on a leaf of its own, every signal
+       net routed again to 0 markers (see ``top_route_06.rst``)
+     - +23.6 (final stage, SS)
+     - 0
+     - +3.3 (final stage)
+     - \-
+     - 0
+     - 539.1 x 583.3 um, 73%
 
 2 Function runs
 ===============
@@ -511,6 +534,14 @@ The function runs of the sign-off command are listed below.
      - Slack passes every timing item (setup +12.8 ps, hold +2.1 ps),
        parasitics and electrical pass (stale pending rows aside); clocks
        open, one pin at 67.1 ps at TT; other checks not run
+   * - SO15
+     - bcenc_top
+     - 6200e6e, on the top of run T11
+     - every check, ``--record``, -j 8 (4,342 s)
+     - Open: 28 checks pass, among them slack (setup +14.2 ps, hold
+       +3.1 ps, every mode and corner), clocks, routing, LVS, parasitics,
+       electrical, DRC on 638 windows and IR; mutants open (23 of 30);
+       power 400.35 mW; see ``top_route_06.rst``
    * - FT3
      - both
      - 117d45c, on the top of T9 and the slice of S4c
@@ -524,6 +555,19 @@ The function runs of the sign-off command are listed below.
      - Fail at SS: ``ingress_valid`` -107.3 ps, ``egress_ready``
        -108.3 ps at the port-gate enables, ``ingress_ready`` -8.9 ps;
        egress outputs +201.4 ps; hold passes
+   * - FT4
+     - both
+     - 6200e6e, on the top of T11 and the slice of S4c
+     - ``make flat-timing``
+     - Fail: setup +24.7 ps (func, SS); hold -15.6 ps (SS) in func and
+       shift, +3.3 ps (FF)
+   * - LB4
+     - bcenc_top
+     - 6200e6e, on the top of run T11
+     - ``make top-late-budget``
+     - Fail at SS: ``ingress_valid`` -106.0 ps, ``egress_ready``
+       -105.8 ps at the port-gate enables, ``ingress_ready`` -9.8 ps;
+       egress outputs +195.2 ps; hold passes
    * - V2
      - bcenc_slice
      - 208cad9, on the slice of S4c
@@ -547,5 +591,5 @@ Records of the runs that decided something are ``slice_place_01.rst``,
 ``slice_route_01.rst``, ``signoff_slice_01.rst``, ``top_route_01.rst``,
 ``top_route_02.rst``, ``slice_route_02.rst``, ``top_floorplan_03.rst``,
 ``top_ir_01.rst``, ``top_route_03.rst``, ``top_eco_01.rst``,
-``slice_route_03.rst``, ``top_route_04.rst`` and ``top_route_05.rst`` in
-this folder.
+``slice_route_03.rst``, ``top_route_04.rst``, ``top_route_05.rst`` and
+``top_route_06.rst`` in this folder.

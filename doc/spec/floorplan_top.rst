@@ -271,6 +271,21 @@ nets that it changes, and the router takes the changed nets once a pass.
 Before, each buffer made the router reroute its nets before the next was
 placed, and the repair had not ended after 36 minutes.
 
+The repair stage on the routed top changes the tree in one way only. A tree
+buffer with a clock pin over 57 ps at TT that has sinks more than 60 um
+from it (Manhattan) gives those sinks to a new buffer of its master at
+their centre, fed from its own input net, so that they keep a leaf's
+latency; a buffer without far sinks takes the next larger size. On run T9 a
+zone leaf's register 68 um away read 65.1 ps as a BUFx12 and 67.1 ps as a
+BUFx12f (SO14p), since its wire set the slew.
+
+The same stage repairs hold at the slices' outputs against flat timing. A
+slice's view carries one clock-to-output, the slice's late one, so the top
+read the endpoints that slices feed 31 to 82 ps better than flat timing did
+(trial T10), and 177 of them missed hold flat. The stage times the routed
+top flat at FF and gives each such register the difference as hold
+uncertainty on its clock pin (``runs/top_route_06.rst``).
+
 7 Power grid
 ------------
 

@@ -9,22 +9,24 @@ Eight hardened encoder slices (`bcenc_slice`) sit under a top level
 (`bcenc_top`) that deals tiles round-robin, merges the encoded blocks and
 holds the AXI4-Lite registers.
 
-![Routed top, run T9](runs/pictures/bcenc_top_route_T9.png)
+![Routed top, run T11](runs/pictures/bcenc_top_route_T11.png)
 
 The block is not signed off at the top. Both levels run from RTL to GDS
 with the team's own flow, and the sign-off command has judged both in every
 check. The slice is signed off: SIGNOFF PASS with 28 checks passing on the
 layout of run S4c (run SO11, commit 11dc592). The top's latest layout is run
-T9 (commit 3182fc9 to global route and 117d45c for its repair stage, with
-the slice of S4c): ``ctrl_clk`` is balanced to the registers that exchange
-data with it, the port-gate leaves are laid by halving, the repair stage
-routes every signal net again to zero markers, and its sign-off (run SO13)
-passes slew, which SO12 missed at 9 pins. SO13 still misses setup by 12.7
-ps at 2 endpoints and shift hold by 30.8 ps at one scan input, and two nets
-between new repeaters have no wire (the repair stage now checks for that).
-The late change is scripted as an ECO on the routed top and reaches its
-budgets ahead of detailed route (run E3, on T7), but no run of it has
-finished, and `bcenc_top_eco` has no sign-off run. What is open is listed
+T11 (commit 3182fc9 to global route and 6200e6e for its repair stage, with
+the slice of S4c). Its sign-off (run SO15) is OPEN on one check alone: 28
+checks pass, setup (+14.2 ps) and hold (+3.1 ps) in both modes at every
+corner, clocks, routing, LVS, parasitics, electrical, DRC and IR among
+them, and the top's mutant score stays at 23 of 30 against 26. The
+project's own flat timing of T11 with its slices passes setup and fast-
+corner hold but misses hold at the slow corner by 15.6 ps at slice 5's
+outputs (run FT4); the repair stage now repairs that corner too (commit
+4e7d23d), and no run has taken it through its route yet. The late
+change is scripted as an ECO on the routed top; on T11 its port paths
+miss the late budgets at the two port clock gates' enables (see below),
+and ``bcenc_top_eco`` has no finished sign-off run. What is open is listed
 in `signoff/pending` and below.
 
 ## Targets and results
@@ -41,27 +43,26 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 | Slice clock-pin slew, TT                 | at most 60 ps        | pass                          | SO11    |
 | Slice power, workload at 943 ps          | reported             | 48.7 mW                       | SO11    |
 | Slice die area                           | at most 27,600 um2   | 27,518 um2 (159.2 x 172.8 um) | SO11    |
-| Top setup, sign-off, SS                  | 943 ps               | -12.7 ps at 2 of 19,448 endpoints (open) | SO13 |
-| Top hold, sign-off, func                 | 8 ps uncertainty     | +11.0 ps SS, +3.7 ps FF       | SO13    |
-| Top hold, sign-off, shift                | 8 ps uncertainty     | -30.8 ps SS, scan_in[33] to an egress register (open) | SO13 |
+| Top setup, sign-off, SS                  | 943 ps               | +14.2 ps, TNS 0               | SO15    |
+| Top hold, sign-off, func and shift       | 8 ps uncertainty     | +3.1 ps, every corner         | SO15    |
 | Top global route                         | no overflow          | none; +15.0 ps setup, +9.4 ps hold after repair | T9 |
-| Top detailed route                       | no marker, no open   | no marker; 2 nets of the repair stage without a wire (open) | T9, SO13 |
-| Top static IR drop                       | at most 2.5%         | 1.26% VDD, 1.36% VSS          | SO13    |
-| Top DRC (kit deck, sampled windows)      | clean                | pass, no marker on 638 of 3,186 windows | SO13 |
-| Top LVS                                  | clean                | 2 opens, the nets above (open) | SO13   |
-| Top clocks: port skew, clock-pin slew    | 47.2 ps, 60 ps at TT | port skew passes; 1 pin at 62.0 ps (open) | SO13 |
-| Top slew, SS                             | 0.32 ns              | pass                          | SO13    |
-| Top power, workload at 943 ps            | reported             | 400.3 mW                      | SO13    |
+| Top detailed route                       | no marker, no open   | no marker, every net wired    | T11, SO15 |
+| Top static IR drop                       | at most 2.5%         | 1.26% VDD, 1.36% VSS          | SO15    |
+| Top DRC (kit deck, sampled windows)      | clean                | pass, no marker on 638 of 3,186 windows | SO15 |
+| Top LVS                                  | clean                | pass                          | SO15    |
+| Top clocks: port skew, clock-pin slew    | 47.2 ps, 60 ps at TT | pass                          | SO15    |
+| Top slew, SS                             | 0.32 ns              | pass                          | SO15    |
+| Top power, workload at 943 ps            | reported             | 400.35 mW                     | SO15    |
 | Top die area (bounding box)              | at most 315,000 um2  | 314,476 um2 (539.1 x 583.3 um) | T7, SO8 |
-| Late budgets on the routed base          | 490 ps / 450 ps      | ingress -107.3 ps, ingress_ready -8.9 ps, egress_ready -108.3 ps at SS (open); the late change's port paths -0.5 ps before its detailed route on T7 | LB3, E3 |
-| Flat timing, both netlists               | 943 ps               | setup -4.0 ps SS; hold -20.0 ps SS, -19.1 ps FF, func and shift, on T9 and S4c (open) | FT3 |
+| Late budgets on the routed base          | 490 ps / 450 ps      | port clock-gate enables -106.0 ps (ingress_valid) and -105.8 ps (egress_ready), ingress_ready -9.8 ps at SS (open) | LB4 |
+| Flat timing, both netlists               | 943 ps               | setup +24.7 ps SS; hold +3.3 ps FF, -15.6 ps SS in func and shift, on T11 and S4c (open) | FT4 |
 | Scan flush of the routed netlists        | every chain          | 36 chains, 101,512 registers, pass | SF4 |
 | Four-state reset run, routed netlists    | no unknown output    | pass                          | X4      |
 | `slice_tile_cycles`                      | at most 2,200        | 2,088                         | SO7     |
 | Testbench                                | pass                 | 10 runs at the slice, 12 at the top, pass | SO7, SO8 |
 | Coverage, lines and branches             | 90%                  | 100% and 100%, 354 unreachable table entries excluded | SO7, SO8 |
 | Mutants, slice                           | 26/30, 14/20         | 28/30, 20/20                  | SO7     |
-| Mutants, top                             | 26/30, 14/20         | 23/30 (open), 17/20           | SO8     |
+| Mutants, top                             | 26/30, 14/20         | 23/30 (open), 17/20           | SO15    |
 | SLVT share of cells                      | at most 35%          | 142 of 33,664 top cells       | M5      |
 | Channels between slice columns           | at most 12 um        | 11.8 um                       | M4      |
 
@@ -84,41 +85,35 @@ and equivalence proof as make targets and its sign-off configuration in
 ## What is closed and what is open
 
 Closed at this revision: the slice, SIGNOFF PASS in every check (run
-SO11 on the layout of S4c); the top's global route without overflow
-(T9), its placement, grid, IR drop, DRC on the sampled windows, levels,
-port-register skew, slew, hold in func at every corner, constraints in
-both modes, crossings, equivalence, rtl, bench, coverage, power and
-gate-level simulation (SO13), the scan flush and four-state reset run of
-the routed netlists of T8 (SF4, X4) and its own layout figures (M5).
+SO11 on the layout of S4c); at the top, every sign-off check but mutants
+on the layout of T11 (run SO15): setup and hold in func and shift at every
+corner, clocks (clock-pin slew and port skew), routing, LVS, parasitics,
+electrical, DRC on the sampled windows, IR drop, grid, placement, levels,
+constraints in both modes, crossings, equivalence, rtl, bench, coverage,
+power and gate-level simulation; the top's global route without overflow
+(T9); the scan flush and four-state reset run of the routed netlists of T8
+(SF4, X4) and its own layout figures (M5).
 
 Open, with every miss also in `signoff/pending`:
 
-- Top timing (SO13 on T9): setup -12.7 ps at 2 endpoints (a slice
-  `tile_data` input at the end of a long net, whose slow edge the slice's
-  view times with 163 ps of setup, and merge node 0); hold in shift
-  -30.8 ps at SS from `scan_in[33]` into an egress register, which no
-  repair stage saw, since they repair hold under the functional
-  constraints. The repair stage now repairs setup at SS on the routed
-  parasitics and gives the scan inputs their shift-mode arrival; neither
-  has run in a finished stage yet.
-- Top wiring: two nets between repeaters of T9's repair stage have no
-  wire (routing, LVS and parasitics fail on them). They were made before
-  the stage's incremental global route and had no route guide. The stage
-  now routes the whole top globally before its detailed route and stops
-  on any net without a wire.
-- Top clock-pin slew: one pin at 62.0 ps against 60 ps at TT, on a zone
-  leaf that the repair stage upsized from BUFx12 to BUFx12f.
-- Flat timing (FT3 on T9): setup -4.0 ps; hold -20.0 ps from slice 5's
-  outputs into merge node 1, which the top times through the slice's view.
-- Late change: on the routed base T9, the enables of the two port clock
-  gates miss 490 and 450 ps by 107.3 and 108.3 ps and `ingress_ready` by
-  8.9 ps (run LB3). The late change takes the base's hold buffers off the
-  `egress_ready` stem and repairs the port paths to -0.5 ps ahead of its
-  detailed route (run E3 on T7); it now routes every signal net again and
-  keeps the clock wires, and no run of it has finished its route, so
-  `bcenc_top_eco` has no sign-off run.
+- Flat timing (FT4 on T11): hold -15.6 ps at SS in func and shift, from
+  slice 5's `block_data` registers into merge node 1. The slices' views
+  give each output the slice's late clock-to-output, so the top reads
+  those endpoints better than flat timing does; T11's repair stage took
+  the difference as hold margin at the fast corner, where flat hold now
+  passes (+3.3 ps), but the gap is wider at the slow corner. The stage now
+  repairs the slow corner as well (commit 4e7d23d: 1,060 buffers and
+  +5.1 ps at SS when tried ahead of the route); no run has routed it.
+- Late budgets (LB4 on T11): the enables of the two port clock gates miss
+  490 and 450 ps by 106.0 and 105.8 ps, and `ingress_ready` by 9.8 ps.
+  Each gate's clock comes 276 ps ahead of the registers' mean and the
+  ICGx5 asks 67 ps of setup, which leaves 82 ps from the pin to the
+  enable against 187 ps of buffered wire and an AND gate. The late
+  change, which may not touch the tree, repairs the port paths but cannot
+  close this; it needs a base tree whose port gates are clocked later, or
+  gates beside their pins. `bcenc_top_eco` has no finished sign-off run.
 - Top mutants: 23 of 30 over all modules against 26; the seven survivors
-  change no port in any sequence found (run SO8, F11).
+  change no port in any sequence found (runs SO8, SO15, F11).
 
 ## Layout of the repository
 
