@@ -290,40 +290,42 @@ BLOCK, a pin without shapes, Liberty ports that differ from the LEF, a scan
 pin without an arc, a cell without a view, a loaded driver without
 parasitics or a corner without paths, and leaves the slacks to sign-off.
 ``make handoff-selftest`` plants five faults in the slice's views and passes
-only if each fails with its own message. No build or check of the hand-off
-views is recorded in the run table yet. The late-change views, and with them
-``make handoff`` and ``make handoff-check`` as a whole, need that revision's
-layout and constraints.
+only if each fails with its own message. The slice's views were built on
+the layout of run S4c and read back (run V2), and the base top's on the
+layout of run T11 (run V3). The late-change views, and with them ``make
+handoff`` and ``make handoff-check`` as a whole, need that revision's
+layout.
 
 8. Open Items
 =============
 
 The top is not signed off; the slice is (SIGNOFF PASS, run SO11 on the
-layout of run S4c). The open sign-off items are as follows. The top's
-figures come from run SO13 on the layout of run T9.
+layout of run S4c). The top's sign-off on the layout of run T11 (run SO15)
+passes every check but mutants, among them setup (+14.2 ps) and hold
+(+3.1 ps) in both modes at every corner, clocks, routing, LVS,
+parasitics, electrical, DRC on 638 sampled windows and IR drop (1.26% on
+VDD, 1.36% on VSS). The open items are as follows.
 
 =================  ================================================================
 Item               State
 =================  ================================================================
-Top slack          Setup -12.7 ps at SS at 2 endpoints (a slice ``tile_data``
-                   input at the end of a long net, merge node 0); hold in shift
-                   -30.8 ps at SS from ``scan_in[33]`` into an egress register
-Top wiring         Two nets between repeaters of the repair stage have no wire
-                   (parasitics, routing and LVS fail on them)
-Top clocks         One clock pin at 62.0 ps against 60 ps at TT
-                   (``gen_far.u_ingress_far/credit_out[0]_reg``)
-Flat timing        Setup -4.0 ps (func, SS); hold -20.0 ps (SS) and -19.1 ps
-                   (FF) in func and shift, from slice 5's ``block_data`` into
-                   merge node 1 (FT3, on T9)
-Late budgets       Port clock-gate enables -107.3 and -108.3 ps at 490 and
-                   450 ps on the routed base (LB3, on T9); ``ingress_ready``
-                   -8.9 ps
-Late change        No run of ``make top-eco`` has finished its route and
-                   ``bcenc_top_eco`` has no sign-off run
+Flat timing        Hold -15.6 ps at SS in func and shift, from slice 5's
+                   ``block_data`` into merge node 1 (FT4, on T11); setup
+                   (+24.7 ps) and hold at FF (+3.3 ps) pass. The slices'
+                   views carry the late clock-to-output only, so an
+                   integrator timing the top with them reads these
+                   endpoints better than flat timing does, 31 to 82 ps
+                   at FF (trial T10) and up to 143 ps at SS (on T9's
+                   route)
+Late budgets       Port clock-gate enables -106.0 and -105.8 ps at 490 and
+                   450 ps on the routed base (LB4, on T11);
+                   ``ingress_ready`` -9.8 ps. Each gate's clock comes
+                   276 ps ahead of the registers' mean and the ICGx5 asks
+                   67 ps of setup, so the late change, which keeps the
+                   tree, cannot close them
+Late change        ``bcenc_top_eco`` has no finished sign-off run
 Top mutants        23 of 30 caught against 26, no port sequence shows the rest
 =================  ================================================================
 
-The top's IR drop (1.26% on VDD, 1.36% on VSS), DRC on 638 sampled
-windows, slew, levels, port-register skew and constraints pass in run
-SO13; the IR figures of section 4 (1.24% on VDD, 1.34% on VSS) are those of
-run SO8 on T7.
+The IR figures of section 4 (1.24% on VDD, 1.34% on VSS) are those of run
+SO8 on T7.

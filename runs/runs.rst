@@ -568,6 +568,18 @@ The function runs of the sign-off command are listed below.
      - Fail at SS: ``ingress_valid`` -106.0 ps, ``egress_ready``
        -105.8 ps at the port-gate enables, ``ingress_ready`` -9.8 ps;
        egress outputs +195.2 ps; hold passes
+   * - X5, SF5, M6
+     - both
+     - d73e2db, on the top of T11 and the slice of S4c
+     - ``make xprop scan-flush measure``
+     - Pass: no unknown output; 36 chains and 101,512 registers at the
+       top, 4 chains and 11,555 registers at the slice, 0 failing; layout
+       figures pass (top SLVT 285 of 38,073 cells)
+   * - V3
+     - bcenc_top
+     - d73e2db, on the top of T11
+     - ``make handoff-top handoff-check-top``
+     - Pass: views built and read back (HANDOFF bcenc_top PASS)
    * - V2
      - bcenc_slice
      - 208cad9, on the slice of S4c

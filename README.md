@@ -56,14 +56,14 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 | Top die area (bounding box)              | at most 315,000 um2  | 314,476 um2 (539.1 x 583.3 um) | T7, SO8 |
 | Late budgets on the routed base          | 490 ps / 450 ps      | port clock-gate enables -106.0 ps (ingress_valid) and -105.8 ps (egress_ready), ingress_ready -9.8 ps at SS (open) | LB4 |
 | Flat timing, both netlists               | 943 ps               | setup +24.7 ps SS; hold +3.3 ps FF, -15.6 ps SS in func and shift, on T11 and S4c (open) | FT4 |
-| Scan flush of the routed netlists        | every chain          | 36 chains, 101,512 registers, pass | SF4 |
-| Four-state reset run, routed netlists    | no unknown output    | pass                          | X4      |
+| Scan flush of the routed netlists        | every chain          | 36 chains, 101,512 registers, pass | SF5 |
+| Four-state reset run, routed netlists    | no unknown output    | pass                          | X5      |
 | `slice_tile_cycles`                      | at most 2,200        | 2,088                         | SO7     |
 | Testbench                                | pass                 | 10 runs at the slice, 12 at the top, pass | SO7, SO8 |
 | Coverage, lines and branches             | 90%                  | 100% and 100%, 354 unreachable table entries excluded | SO7, SO8 |
 | Mutants, slice                           | 26/30, 14/20         | 28/30, 20/20                  | SO7     |
 | Mutants, top                             | 26/30, 14/20         | 23/30 (open), 17/20           | SO15    |
-| SLVT share of cells                      | at most 35%          | 142 of 33,664 top cells       | M5      |
+| SLVT share of cells                      | at most 35%          | 285 of 38,073 top cells       | M6      |
 | Channels between slice columns           | at most 12 um        | 11.8 um                       | M4      |
 
 ## Hand-off
@@ -73,8 +73,8 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 SPEF at each corner and SDC for `func` and `shift`
 (`doc/integration.rst`, section 7, lists each view with its target).
 `make handoff-check` reads every view back. The slice's views were built
-from the routed database of S4c and read back without errors (run V2);
-those of the base top were last built from T7 (run V1). The late-change revision has no routed
+from the routed database of S4c and read back without errors (run V2),
+and those of the base top from T11 (run V3). The late-change revision has no routed
 database yet, so it has no views. The integration notes
 (`doc/integration.rst`) give ports, budgets in both revisions, outline,
 pins, supply grid, bumps, scan chains and SRAM models. The late change is
@@ -91,8 +91,8 @@ corner, clocks (clock-pin slew and port skew), routing, LVS, parasitics,
 electrical, DRC on the sampled windows, IR drop, grid, placement, levels,
 constraints in both modes, crossings, equivalence, rtl, bench, coverage,
 power and gate-level simulation; the top's global route without overflow
-(T9); the scan flush and four-state reset run of the routed netlists of T8
-(SF4, X4) and its own layout figures (M5).
+(T9); the scan flush and four-state reset run of the routed netlists of
+T11 (SF5, X5) and its own layout figures (M6).
 
 Open, with every miss also in `signoff/pending`:
 
