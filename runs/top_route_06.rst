@@ -122,6 +122,16 @@ ICGx5 asks 67.1 ps of setup. Of the 453 ps that the budget leaves, the
 gate's early clock, its setup and the uncertainty take 371 ps, so the
 path from the pin to the enable has 82 ps, against 187 ps here.
 
+Where the 276 ps go (T11 at SS, read on the final database with its
+parasitics): the dealer's ICGx5 drives its 12 leaf buffers directly, 42.6
+fF with 148 ps of slew, and takes 87 ps; its leaves take 107 ps more, so
+the gate's clock must come about 195 ps ahead of its registers, which sit
+at the mean. The gate stands 188 um (Manhattan) from the ``ingress_valid``
+pin, which costs the two wire buffers. A base tree that gives each port
+gate a strong first stage and places the gate beside its enable's pin
+would take back both parts; the late change may not move the gate or the
+tree, so this is a change to the base.
+
 5 Slow-corner hold repair, tried ahead of the route
 ===================================================
 
