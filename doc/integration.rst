@@ -292,9 +292,8 @@ parasitics or a corner without paths, and leaves the slacks to sign-off.
 ``make handoff-selftest`` plants five faults in the slice's views and passes
 only if each fails with its own message. The slice's views were built on
 the layout of run S4c and read back (run V2), and the base top's on the
-layout of run T11 (run V3). The late-change views, and with them ``make
-handoff`` and ``make handoff-check`` as a whole, need that revision's
-layout.
+layout of run T11 (run V3), and the late change's on the layout of run E5
+(run V4), each read back without errors.
 
 8. Open Items
 =============
@@ -323,7 +322,10 @@ Late budgets       Port clock-gate enables -106.0 and -105.8 ps at 490 and
                    276 ps ahead of the registers' mean and the ICGx5 asks
                    67 ps of setup, so the late change, which keeps the
                    tree, cannot close them
-Late change        ``bcenc_top_eco`` has no finished sign-off run
+Late change        Run E5 on T11: every port path meets the late budgets
+                   but the ingress port clock-gate enable, -47.7 ps at SS
+                   at sign-off (run SO16); 0.46% of cells changed, clock
+                   tree equal to the base, netlists proven equivalent
 Top mutants        23 of 30 caught against 26, no port sequence shows the rest
 =================  ================================================================
 

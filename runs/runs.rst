@@ -580,6 +580,30 @@ The function runs of the sign-off command are listed below.
      - d73e2db, on the top of T11
      - ``make handoff-top handoff-check-top``
      - Pass: views built and read back (HANDOFF bcenc_top PASS)
+   * - E5
+     - bcenc_top_eco
+     - e8c0591, on the routed top of run T11
+     - ``make top-eco`` (6,424 s, 26.3 GB)
+     - Routed to 0 markers, every net wired; setup -39.0 ps at SS at one
+       endpoint (the ingress port clock-gate enable), hold +2.5 ps FF;
+       see ``top_eco_02.rst``
+   * - EC5
+     - bcenc_top_eco
+     - 29c1d7e, on E5 and T11
+     - ``make top-eco-count top-eco-clocks top-eco-equiv``
+     - Pass: 175 of 38,073 cells changed (0.46%); clock trees equal;
+       171,431 points proven equivalent
+   * - FTE1
+     - both
+     - 29c1d7e, on E5 and the slice of S4c
+     - ``make flat-timing-eco``
+     - Fail: setup -31.4 ps (func, SS, the ingress port clock-gate
+       enable); hold -16.1 ps (SS) in func and shift, +2.5 ps (FF)
+   * - V4
+     - bcenc_top_eco
+     - 29c1d7e, on E5
+     - ``make handoff-top-eco handoff-check-top-eco``
+     - Pass: views built and read back (HANDOFF bcenc_top_eco PASS)
    * - V2
      - bcenc_slice
      - 208cad9, on the slice of S4c
@@ -603,5 +627,5 @@ Records of the runs that decided something are ``slice_place_01.rst``,
 ``slice_route_01.rst``, ``signoff_slice_01.rst``, ``top_route_01.rst``,
 ``top_route_02.rst``, ``slice_route_02.rst``, ``top_floorplan_03.rst``,
 ``top_ir_01.rst``, ``top_route_03.rst``, ``top_eco_01.rst``,
-``slice_route_03.rst``, ``top_route_04.rst``, ``top_route_05.rst`` and
-``top_route_06.rst`` in this folder.
+``slice_route_03.rst``, ``top_route_04.rst``, ``top_route_05.rst``,
+``top_route_06.rst`` and ``top_eco_02.rst`` in this folder.

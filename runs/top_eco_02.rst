@@ -55,4 +55,25 @@ Check (make target)         Result
                             no slice changed
 ``top-eco-clocks``          1,634 clock nets, 1,632 cells, 12,350
                             connections; no difference from the base
+``top-eco-equiv``           171,431 points proven equivalent between the
+                            base and ECO netlists
 ==========================  ===============================================
+
+3 Flat timing of the late change (FTE1)
+=======================================
+
+``make flat-timing-eco`` (commit 29c1d7e): the ECO netlist and parasitics
+with the eight slices of S4c, against the late change's constraints.
+
+=========  ===========  ==========  ==========================
+Run        Setup (ps)   Hold (ps)   Hold TNS (ps)
+=========  ===========  ==========  ==========================
+func, SS   -31.4        -16.1       -249.6
+func, FF   +133.8       +2.5        0
+shift, SS  +2,389.4     -16.1       -249.6
+shift, FF  +3,081.8     +2.5        0
+=========  ===========  ==========  ==========================
+
+The setup miss is the one endpoint of section 1; the hold misses at SS are
+the base's, at slice 5's outputs (FT4 on T11: -15.6 ps), which the late
+change leaves alone.

@@ -24,10 +24,11 @@ project's own flat timing of T11 with its slices passes setup and fast-
 corner hold but misses hold at the slow corner by 15.6 ps at slice 5's
 outputs (run FT4); the repair stage now repairs that corner too (commit
 4e7d23d), and no run has taken it through its route yet. The late
-change is scripted as an ECO on the routed top; on T11 its port paths
-miss the late budgets at the two port clock gates' enables (see below),
-and ``bcenc_top_eco`` has no finished sign-off run. What is open is listed
-in `signoff/pending` and below.
+change ran as an ECO on the routed top of T11 (run E5): 0.46% of the top's
+cells changed, the clock tree is unchanged, every net is routed, and every
+port path meets its late budget but one, the dealer's port clock-gate
+enable from `ingress_valid`, which sign-off reads at -47.7 ps (run SO16).
+What is open is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -56,6 +57,9 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 | Top die area (bounding box)              | at most 315,000 um2  | 314,476 um2 (539.1 x 583.3 um) | T7, SO8 |
 | Late budgets on the routed base          | 490 ps / 450 ps      | port clock-gate enables -106.0 ps (ingress_valid) and -105.8 ps (egress_ready), ingress_ready -9.8 ps at SS (open) | LB4 |
 | Flat timing, both netlists               | 943 ps               | setup +24.7 ps SS; hold +3.3 ps FF, -15.6 ps SS in func and shift, on T11 and S4c (open) | FT4 |
+| Late change: port paths at 490 / 450 ps  | 943 ps               | one endpoint -47.7 ps at SS, the ingress port clock-gate enable (open); every other port path met | SO16 |
+| Late change: cells changed               | at most 4%           | 175 of 38,073 (0.46%)         | E5      |
+| Late change: clock tree                  | unchanged            | no difference in 1,632 cells and 12,350 connections | E5 |
 | Scan flush of the routed netlists        | every chain          | 36 chains, 101,512 registers, pass | SF5 |
 | Four-state reset run, routed netlists    | no unknown output    | pass                          | X5      |
 | `slice_tile_cycles`                      | at most 2,200        | 2,088                         | SO7     |
@@ -74,8 +78,8 @@ SPEF at each corner and SDC for `func` and `shift`
 (`doc/integration.rst`, section 7, lists each view with its target).
 `make handoff-check` reads every view back. The slice's views were built
 from the routed database of S4c and read back without errors (run V2),
-and those of the base top from T11 (run V3). The late-change revision has no routed
-database yet, so it has no views. The integration notes
+those of the base top from T11 (run V3) and those of the late change from
+E5 (run V4). The integration notes
 (`doc/integration.rst`) give ports, budgets in both revisions, outline,
 pins, supply grid, bumps, scan chains and SRAM models. The late change is
 `make top-eco` (`flow/eco.mk`), with its cell count, clock-tree comparison
@@ -110,8 +114,10 @@ Open, with every miss also in `signoff/pending`:
   ICGx5 asks 67 ps of setup, which leaves 82 ps from the pin to the
   enable against 187 ps of buffered wire and an AND gate. The late
   change, which may not touch the tree, repairs the port paths but cannot
-  close this; it needs a base tree whose port gates are clocked later, or
-  gates beside their pins. `bcenc_top_eco` has no finished sign-off run.
+  close this alone; it needs a base tree whose port gates are clocked
+  later, or gates beside their pins. The late change (E5 on T11) brought
+  `ingress_ready` to +13.3 ps and the egress gate to +19.7 ps; the
+  ingress gate's enable stays at -47.7 ps at sign-off (SO16).
 - Top mutants: 23 of 30 over all modules against 26; the seven survivors
   change no port in any sequence found (runs SO8, SO15, F11).
 
