@@ -162,7 +162,12 @@ The findings of both reviews are listed in the following table.
        10 ps with placement parasitics), and the late change takes the
        stem's hold buffers out before repair: on the routed top of T7 its
        port paths reach -0.5 ps setup and +10.8 ps hold before detailed
-       route (run E3).
+       route (run E3). On the routed base top of T11 the enables miss by
+       106.0 and 105.8 ps and ``ingress_ready`` by 9.8 ps (run LB4). The
+       late change on it (run E5) meets every late budget but the
+       ``ingress_valid`` gate's enable, -47.7 ps at sign-off (run SO16):
+       that gate's ICGx5 drives its 12 leaves directly (87 ps) and stands
+       188 um from its pin, neither of which the late change may alter.
    * - R14
      - serious
      - An asynchronously asserted reset gate dropped ``ingress_ready``

@@ -621,6 +621,12 @@ The function runs of the sign-off command are listed below.
      - ``.ci/run`` on a clean clone with an empty HOME, beside the top's
        sign-off and a repair-stage trial
      - Pass in 3,733 s
+   * - C11
+     - both
+     - 6200e6e
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the top's
+       repair stage of T11
+     - Pass in 1,130 s
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
