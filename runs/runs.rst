@@ -627,6 +627,12 @@ The function runs of the sign-off command are listed below.
      - ``.ci/run`` on a clean clone with an empty HOME, beside the top's
        repair stage of T11
      - Pass in 1,130 s
+   * - C12
+     - both
+     - 29c1d7e
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the late
+       change's sign-off and checks
+     - Pass in 1,940 s
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
