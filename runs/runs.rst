@@ -604,6 +604,14 @@ The function runs of the sign-off command are listed below.
      - 29c1d7e, on E5
      - ``make handoff-top-eco handoff-check-top-eco``
      - Pass: views built and read back (HANDOFF bcenc_top_eco PASS)
+   * - SO16
+     - bcenc_top_eco
+     - 29c1d7e, on E5
+     - every check, ``--record``, -j 8
+     - Open: 28 checks pass, frozen, equiv, clocks, routing, LVS, DRC and
+       IR among them; slack open (setup -47.7 ps at SS at the ingress port
+       clock-gate enable, hold +2.5 ps); mutants open (23 of 30); see
+       ``top_eco_02.rst``
    * - V2
      - bcenc_slice
      - 208cad9, on the slice of S4c

@@ -77,3 +77,17 @@ shift, FF  +3,081.8     +2.5        0
 The setup miss is the one endpoint of section 1; the hold misses at SS are
 the base's, at slice 5's outputs (FT4 on T11: -15.6 ps), which the late
 change leaves alone.
+
+4 Sign-off SO16 on E5
+=====================
+
+``signoff run signoff/bcenc_top_eco.toml -j 8 --record`` on commit 29c1d7e
+with the build of E5 (about 4,150 s): SIGNOFF OPEN, 28 checks pass and two
+stay open under their pending rows. Passing: frozen (4 of 4, the base's
+ports, logic, clock tree and outline kept), equiv, clocks, routing, LVS,
+parasitics, electrical, DRC on 638 windows, IR (1.26% on VDD, 1.36% on
+VSS), power (400.36 mW), goals (3 of 3, the cell share among them), bench,
+coverage and gate-level simulation. Open: slack, 29 of 30 items, setup in
+func at SS -47.7 ps at one of 19,448 endpoints, ``ingress_valid`` into the
+dealer's port clock-gate enable; hold +2.5 ps. Mutants: 23 of 30, the
+base's RTL.
