@@ -81,7 +81,7 @@ $(TOP_STAMP)/route.sha256: $(TOP)/7_grt.odb $(TOP_SLICE_VIEWS) FORCE
 	$(call content_stamp,$(TOP)/7_grt.odb $(TOP_SLICE_VIEWS) flow/scripts/route.tcl $(TOP_BACKEND))
 
 $(TOP_STAMP)/eco.sha256: $(TOP)/8_route.odb $(TOP_SLICE_VIEWS) $(SLICE)/final.gds FORCE
-	$(call content_stamp,$(TOP)/8_route.odb $(TOP_SLICE_VIEWS) $(SLICE)/final.v $(SLICE)/final_SS.spef $(SLICE)/final_FF.spef flow/scripts/extract.tcl flow/scripts/flat_timing.tcl flow/scripts/eco_flat_hold.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_slew.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(TOP_BACKEND))
+	$(call content_stamp,$(TOP)/8_route.odb $(TOP_SLICE_VIEWS) $(SLICE)/final.v $(SLICE)/final_SS.spef $(SLICE)/final_FF.spef flow/scripts/extract.tcl flow/scripts/flat_timing.tcl flow/scripts/eco_flat_hold.tcl flow/scripts/eco_port_gate.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_slew.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(TOP_BACKEND))
 
 $(TOP_STAMP)/final.sha256: $(TOP)/8_eco.odb $(SLICE)/final.gds $(TOP_SLICE_VIEWS) FORCE
 	$(call content_stamp,$(TOP)/8_eco.odb $(SLICE)/final.gds $(TOP_SLICE_VIEWS) flow/scripts/final.tcl flow/scripts/stream.py $(TOP_BACKEND))
@@ -146,6 +146,7 @@ $(TOP)/8_eco.odb: $(TOP_STAMP)/eco.sha256
 	-$(call flat_command,func,SS,$(TOP_LOG)/8_eco_flat_hold_SS.log,$(call eco_flat_hold_settings,SS))
 	-$(call flat_command,func,FF,$(TOP_LOG)/8_eco_flat_hold_FF.log,$(call eco_flat_hold_settings,FF))
 	test -s $(TOP)/8_eco_flat_hold_SS.txt && test -s $(TOP)/8_eco_flat_hold_FF.txt
+	env LEVEL=top $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_gate.log flow/scripts/eco_port_gate.tcl > /dev/null
 	env LEVEL=top $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_clock.log flow/scripts/eco_clock.tcl > /dev/null
 	env LEVEL=top ECO_FLAT_HOLD=$(TOP)/8_eco_flat_hold_SS.txt \
 	  $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_slew.log flow/scripts/eco_slew.tcl > /dev/null

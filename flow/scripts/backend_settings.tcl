@@ -9,6 +9,13 @@ set scan_db  $build_dir/5_scan.odb
 set cts_db   $build_dir/6_cts.odb
 set grt_db   $build_dir/7_grt.odb
 set route_db $build_dir/8_route.odb
+# The repair stage starts at the top from the routed database with its port
+# clock gates redone (eco_port_gate.tcl), and at the slice from the route.
+if {$design eq "bcenc_top"} {
+  set eco_start_db $build_dir/8_eco_gate.odb
+} else {
+  set eco_start_db $route_db
+}
 set final_db $build_dir/final.odb
 
 # ----------------------------------------------------------------------------

@@ -15,7 +15,7 @@ set_thread_count $thread_count
 # size in the repair stage.
 set clock_slew_limit 57.0
 
-read_db $route_db
+read_db $eco_start_db
 define_corners TT
 foreach lib [concat [corner_libs TT] $sram_libs] {
   read_liberty -corner TT $lib

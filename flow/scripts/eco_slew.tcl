@@ -12,7 +12,7 @@ set_thread_count $thread_count
 
 # Slew binds at the slow corner, which is loaded alone, so that the port
 # constraints take the reference registers that sign-off takes there.
-read_db $route_db
+read_db $eco_start_db
 define_corners SS
 foreach lib [concat [corner_libs SS] $sram_libs] {
   read_liberty -corner SS $lib
@@ -188,6 +188,20 @@ foreach inst [$block getInsts] {
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend changed $name
   }
+}
+# The cells of the port clock gates' session before this one are legalized
+# and routed with these.
+if {$design eq "bcenc_top"} {
+  set file [open $build_dir/8_eco_gate_cells.txt]
+  foreach name [split [read $file] "\n"] {
+    if {$name ne "" && $name ni $changed} {
+      if {[$block findInst $name] eq "NULL"} {
+        error "no cell $name from the port clock gates' session"
+      }
+      lappend changed $name
+    }
+  }
+  close $file
 }
 set file [open $build_dir/8_eco_slew_cells.txt w]
 foreach name $changed {
