@@ -83,8 +83,11 @@ $(TOP_STAMP)/route.sha256: $(TOP)/7_grt.odb $(TOP_SLICE_VIEWS) FORCE
 $(TOP_STAMP)/eco.sha256: $(TOP)/8_route.odb $(TOP_SLICE_VIEWS) $(SLICE)/final.gds FORCE
 	$(call content_stamp,$(TOP)/8_route.odb $(TOP_SLICE_VIEWS) $(SLICE)/final.v $(SLICE)/final_SS.spef $(SLICE)/final_FF.spef flow/scripts/extract.tcl flow/scripts/flat_timing.tcl flow/scripts/eco_flat_hold.tcl flow/scripts/eco_port_gate.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_slew.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(TOP_BACKEND))
 
-$(TOP_STAMP)/final.sha256: $(TOP)/8_eco.odb $(SLICE)/final.gds $(TOP_SLICE_VIEWS) FORCE
-	$(call content_stamp,$(TOP)/8_eco.odb $(SLICE)/final.gds $(TOP_SLICE_VIEWS) flow/scripts/final.tcl flow/scripts/stream.py $(TOP_BACKEND))
+$(TOP_STAMP)/vt.sha256: $(TOP)/8_eco.odb $(TOP_SLICE_VIEWS) FORCE
+	$(call content_stamp,$(TOP)/8_eco.odb $(TOP_SLICE_VIEWS) flow/scripts/extract.tcl flow/scripts/eco_vt.tcl $(TOP_BACKEND))
+
+$(TOP_STAMP)/final.sha256: $(TOP)/8_eco_vt.odb $(SLICE)/final.gds $(TOP_SLICE_VIEWS) FORCE
+	$(call content_stamp,$(TOP)/8_eco_vt.odb $(SLICE)/final.gds $(TOP_SLICE_VIEWS) flow/scripts/final.tcl flow/scripts/stream.py $(TOP_BACKEND))
 
 # ----------------------------------------------------------------------------
 # Slice views, one corner a session
@@ -152,6 +155,14 @@ $(TOP)/8_eco.odb: $(TOP_STAMP)/eco.sha256
 	  $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_slew.log flow/scripts/eco_slew.tcl > /dev/null
 	$(RUN) $(TOP_LOG)/8_eco.time env LEVEL=top ECO_FLAT_HOLD=$(TOP)/8_eco_flat_hold_FF.txt \
 	  $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco.log flow/scripts/eco.tcl > $(TOP_LOG)/8_eco.out
+
+# Last hold misses below the port clock gates, by flavour swap on the
+# routed database (eco_vt.tcl)
+$(TOP)/8_eco_vt.odb: $(TOP_STAMP)/vt.sha256
+	env LEVEL=top EXTRACT_DB=$(TOP)/8_eco.odb EXTRACT_SPEF=$(TOP)/8_eco_vt_before.spef \
+	  $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_vt_extract.log flow/scripts/extract.tcl > /dev/null
+	$(RUN) $(TOP_LOG)/8_eco_vt.time env LEVEL=top \
+	  $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_vt.log flow/scripts/eco_vt.tcl > /dev/null
 
 $(TOP)/final.gds: $(TOP_STAMP)/final.sha256
 	$(RUN) $(TOP_LOG)/9_final.time env LEVEL=top $(TOP_OPENROAD) -log $(TOP_LOG)/9_final.log flow/scripts/final.tcl > /dev/null

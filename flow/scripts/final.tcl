@@ -11,7 +11,13 @@ source flow/scripts/backend_settings.tcl
 set_thread_count $thread_count
 file mkdir $report_dir
 
-read_db $build_dir/8_eco.odb
+# The top's last stage before this one swaps flavours below its port clock
+# gates (eco_vt.tcl).
+if {$design eq "bcenc_top"} {
+  read_db $build_dir/8_eco_vt.odb
+} else {
+  read_db $build_dir/8_eco.odb
+}
 read_corner_libraries
 set ::clock_tree_built 1
 read_sdc $func_sdc
