@@ -168,6 +168,14 @@ The findings of both reviews are listed in the following table.
        ``ingress_valid`` gate's enable, -47.7 ps at sign-off (run SO16):
        that gate's ICGx5 drives its 12 leaves directly (87 ps) and stands
        188 um from its pin, neither of which the late change may alter.
+       The base's repair stage now gives each port gate its SLVT flavour
+       (24 ps less enable setup), a BUFx24 below it that drives its leaves,
+       and delay buffers ahead of it that keep its registers' latency
+       (``top_route_07.rst``): on the routed base of T12 the late budgets
+       read -27.6 ps (``ingress_valid`` into the dealer), -35.8 ps (the
+       egress gate's enable) and +1.5 ps (``ingress_ready``) at SS (run
+       LB5), against -106.0, -105.8 and -9.8 ps on T11. No late change on T12
+       has finished yet.
    * - R14
      - serious
      - An asynchronously asserted reset gate dropped ``ingress_ready``

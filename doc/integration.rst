@@ -299,33 +299,32 @@ layout of run T11 (run V3), and the late change's on the layout of run E5
 =============
 
 The top is not signed off; the slice is (SIGNOFF PASS, run SO11 on the
-layout of run S4c). The top's sign-off on the layout of run T11 (run SO15)
-passes every check but mutants, among them setup (+14.2 ps) and hold
-(+3.1 ps) in both modes at every corner, clocks, routing, LVS,
-parasitics, electrical, DRC on 638 sampled windows and IR drop (1.26% on
-VDD, 1.36% on VSS). The open items are as follows.
+layout of run S4c). The top's sign-off on the layout of run T12 (run SO17)
+passes every check but mutants, among them setup (+18.7 ps) and hold
+(+3.0 ps) in both modes at every corner, clocks (port skew 31.7 ps,
+clock-pin slew 37.9 ps), routing, LVS, parasitics, electrical, DRC on 638
+sampled windows and IR drop (1.26% on VDD, 1.36% on VSS). Flat timing of
+T12 with its slices passes setup and hold in func and shift at SS and FF
+(run FT5). The open items are as follows.
 
 =================  ================================================================
 Item               State
 =================  ================================================================
-Flat timing        Hold -15.6 ps at SS in func and shift, from slice 5's
-                   ``block_data`` into merge node 1 (FT4, on T11); setup
-                   (+24.7 ps) and hold at FF (+3.3 ps) pass. The slices'
-                   views carry the late clock-to-output only, so an
-                   integrator timing the top with them reads these
-                   endpoints better than flat timing does, 31 to 82 ps
-                   at FF (trial T10) and up to 143 ps at SS (on T9's
-                   route)
-Late budgets       Port clock-gate enables -106.0 and -105.8 ps at 490 and
-                   450 ps on the routed base (LB4, on T11);
-                   ``ingress_ready`` -9.8 ps. Each gate's clock comes
-                   276 ps ahead of the registers' mean and the ICGx5 asks
-                   67 ps of setup, so the late change, which keeps the
-                   tree, cannot close them
+Slice views        The slices' views carry the late clock-to-output only,
+                   so an integrator timing the top with them reads the
+                   endpoints that slices feed better than flat timing
+                   does, 31 to 82 ps at FF (trial T10) and up to 143 ps at
+                   SS (on T9's route); the top's repair stage takes the
+                   difference from flat timing as hold margin
+Late budgets       On the routed base of T12 at 490 and 450 ps: -27.6 ps
+                   from ``ingress_valid`` into the dealer and -35.8 ps at
+                   the egress port clock-gate enable, ``ingress_ready``
+                   +1.5 ps (LB5); the late change repairs these paths
 Late change        Run E5 on T11: every port path meets the late budgets
                    but the ingress port clock-gate enable, -47.7 ps at SS
                    at sign-off (run SO16); 0.46% of cells changed, clock
-                   tree equal to the base, netlists proven equivalent
+                   tree equal to the base, netlists proven equivalent. No
+                   late change on T12 has finished yet
 Top mutants        23 of 30 caught against 26, no port sequence shows the rest
 =================  ================================================================
 

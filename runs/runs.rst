@@ -206,6 +206,21 @@ the figure.
      - \-
      - 0
      - 539.1 x 583.3 um, 73%
+   * - T12
+     - bcenc_top
+     - 2b6aea7 repair stage and 49143d9 flavour step on T9's route, with
+       the slice of S4c
+     - GDS; port gates clocked later (SLVT gate, strong driver, delay
+       buffers), hold repaired against flat timing at SS and FF (1,060
+       and 3,302 hold buffers), every signal net routed again to 0
+       markers, the dealer's driver and leaves to SLVT (see
+       ``top_route_07.rst``)
+     - +18.7 (final stage, SS)
+     - 0
+     - +3.0 (final stage)
+     - \-
+     - 0
+     - 539.1 x 583.3 um, 73%
 
 2 Function runs
 ===============
@@ -641,6 +656,33 @@ The function runs of the sign-off command are listed below.
      - ``.ci/run`` on a clean clone with an empty HOME, beside the late
        change's sign-off and checks
      - Pass in 1,940 s
+   * - C13
+     - both
+     - 2b6aea7
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the top's
+       repair stage of T12
+     - Pass in 1,877 s
+   * - SO17
+     - bcenc_top
+     - 49143d9, on the top of run T12
+     - every check, ``--record``, -j 8
+     - Open: 28 checks pass (setup +18.7 ps, hold +3.0 ps, clocks,
+       routing, LVS, DRC, IR 1.26% / 1.36%); mutants open (23 of 30);
+       see ``top_route_07.rst``
+   * - FT5
+     - both
+     - 49143d9, on the top of T12 and the slice of S4c
+     - ``make flat-timing``
+     - Pass: setup +22.5 ps (SS); hold +8.4 ps (SS) and +3.0 ps (FF) in
+       func and shift
+   * - LB5
+     - bcenc_top
+     - 49143d9, on the top of run T12
+     - ``make top-late-budget``
+     - Fail: ingress inputs -27.6 ps (``ready`` register from
+       ``ingress_valid``, 2 endpoints), egress_ready -35.8 ps (the egress
+       port clock-gate enable, 8 endpoints), ``ingress_ready`` +1.5 ps,
+       egress outputs +147.7 ps at SS; hold +7.8 ps and more at FF
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
@@ -648,4 +690,5 @@ Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_route_02.rst``, ``slice_route_02.rst``, ``top_floorplan_03.rst``,
 ``top_ir_01.rst``, ``top_route_03.rst``, ``top_eco_01.rst``,
 ``slice_route_03.rst``, ``top_route_04.rst``, ``top_route_05.rst``,
-``top_route_06.rst`` and ``top_eco_02.rst`` in this folder.
+``top_route_06.rst``, ``top_eco_02.rst`` and ``top_route_07.rst`` in
+this folder.

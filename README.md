@@ -9,25 +9,27 @@ Eight hardened encoder slices (`bcenc_slice`) sit under a top level
 (`bcenc_top`) that deals tiles round-robin, merges the encoded blocks and
 holds the AXI4-Lite registers.
 
-![Routed top, run T11](runs/pictures/bcenc_top_route_T11.png)
+![Routed top, run T12](runs/pictures/bcenc_top_route_T12.png)
 
 The block is not signed off at the top. Both levels run from RTL to GDS
 with the team's own flow, and the sign-off command has judged both in every
 check. The slice is signed off: SIGNOFF PASS with 28 checks passing on the
 layout of run S4c (run SO11, commit 11dc592). The top's latest layout is run
-T11 (commit 3182fc9 to global route and 6200e6e for its repair stage, with
-the slice of S4c). Its sign-off (run SO15) is OPEN on one check alone: 28
-checks pass, setup (+14.2 ps) and hold (+3.1 ps) in both modes at every
-corner, clocks, routing, LVS, parasitics, electrical, DRC and IR among
-them, and the top's mutant score stays at 23 of 30 against 26. The
-project's own flat timing of T11 with its slices passes setup and fast-
-corner hold but misses hold at the slow corner by 15.6 ps at slice 5's
-outputs (run FT4); the repair stage now repairs that corner too (commit
-4e7d23d), and no run has taken it through its route yet. The late
-change ran as an ECO on the routed top of T11 (run E5): 0.46% of the top's
-cells changed, the clock tree is unchanged, every net is routed, and every
-port path meets its late budget but one, the dealer's port clock-gate
-enable from `ingress_valid`, which sign-off reads at -47.7 ps (run SO16).
+T12 (commit 3182fc9 to global route, 2b6aea7 for its repair stage and
+49143d9 for its last step, with the slice of S4c). Its sign-off (run SO17)
+is OPEN on one check alone: 28 checks pass, setup (+18.7 ps) and hold
+(+3.0 ps) in both modes at every corner, clocks, routing, LVS, parasitics,
+electrical, DRC and IR among them, and the top's mutant score stays at 23
+of 30 against 26. T12's repair stage clocks the port clock gates later
+(SLVT gate, one strong driver below it, delay buffers ahead of it), which
+took the late budgets on the base from -106.0 to -27.6 ps (run LB5), and
+repairs hold through the slices at both corners (flat timing passes, run
+FT5). The late change
+ran as an ECO on the routed top of T11 (run E5): 0.46% of the top's cells
+changed, the clock tree is unchanged, every net is routed, and every port
+path meets its late budget but the dealer's port clock-gate enable from
+`ingress_valid`, which sign-off reads at -47.7 ps (run SO16); no late
+change on T12 has finished yet.
 What is open is listed in `signoff/pending` and below.
 
 ## Targets and results
@@ -44,19 +46,19 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 | Slice clock-pin slew, TT                 | at most 60 ps        | pass                          | SO11    |
 | Slice power, workload at 943 ps          | reported             | 48.7 mW                       | SO11    |
 | Slice die area                           | at most 27,600 um2   | 27,518 um2 (159.2 x 172.8 um) | SO11    |
-| Top setup, sign-off, SS                  | 943 ps               | +14.2 ps, TNS 0               | SO15    |
-| Top hold, sign-off, func and shift       | 8 ps uncertainty     | +3.1 ps, every corner         | SO15    |
+| Top setup, sign-off, SS                  | 943 ps               | +18.7 ps, TNS 0               | SO17    |
+| Top hold, sign-off, func and shift       | 8 ps uncertainty     | +3.0 ps FF, +8.8 ps TT, +12.7 ps SS | SO17 |
 | Top global route                         | no overflow          | none; +15.0 ps setup, +9.4 ps hold after repair | T9 |
-| Top detailed route                       | no marker, no open   | no marker, every net wired    | T11, SO15 |
-| Top static IR drop                       | at most 2.5%         | 1.26% VDD, 1.36% VSS          | SO15    |
-| Top DRC (kit deck, sampled windows)      | clean                | pass, no marker on 638 of 3,186 windows | SO15 |
-| Top LVS                                  | clean                | pass                          | SO15    |
-| Top clocks: port skew, clock-pin slew    | 47.2 ps, 60 ps at TT | pass                          | SO15    |
-| Top slew, SS                             | 0.32 ns              | pass                          | SO15    |
-| Top power, workload at 943 ps            | reported             | 400.35 mW                     | SO15    |
+| Top detailed route                       | no marker, no open   | no marker, every net wired    | T12, SO17 |
+| Top static IR drop                       | at most 2.5%         | 1.26% VDD, 1.36% VSS          | SO17    |
+| Top DRC (kit deck, sampled windows)      | clean                | pass, no marker on 638 of 3,186 windows | SO17 |
+| Top LVS                                  | clean                | pass                          | SO17    |
+| Top clocks: port skew, clock-pin slew    | 47.2 ps, 60 ps at TT | 31.7 ps, 37.9 ps              | SO17    |
+| Top slew, SS                             | 0.32 ns              | pass                          | SO17    |
+| Top power, workload at 943 ps            | reported             | 400.47 mW                     | SO17    |
 | Top die area (bounding box)              | at most 315,000 um2  | 314,476 um2 (539.1 x 583.3 um) | T7, SO8 |
-| Late budgets on the routed base          | 490 ps / 450 ps      | port clock-gate enables -106.0 ps (ingress_valid) and -105.8 ps (egress_ready), ingress_ready -9.8 ps at SS (open) | LB4 |
-| Flat timing, both netlists               | 943 ps               | setup +24.7 ps SS; hold +3.3 ps FF, -15.6 ps SS in func and shift, on T11 and S4c (open) | FT4 |
+| Late budgets on the routed base          | 490 ps / 450 ps      | -27.6 ps (ingress_valid into the dealer), -35.8 ps (egress port clock-gate enable), ingress_ready +1.5 ps at SS; the late change repairs these paths | LB5 |
+| Flat timing, both netlists               | 943 ps               | setup +22.5 ps SS; hold +8.4 ps SS, +3.0 ps FF in func and shift, on T12 and S4c | FT5 |
 | Late change: port paths at 490 / 450 ps  | 943 ps               | one endpoint -47.7 ps at SS, the ingress port clock-gate enable (open); every other port path met | SO16 |
 | Late change: cells changed               | at most 4%           | 175 of 38,073 (0.46%)         | E5      |
 | Late change: clock tree                  | unchanged            | no difference in 1,632 cells and 12,350 connections | E5 |
@@ -66,7 +68,7 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 | Testbench                                | pass                 | 10 runs at the slice, 12 at the top, pass | SO7, SO8 |
 | Coverage, lines and branches             | 90%                  | 100% and 100%, 354 unreachable table entries excluded | SO7, SO8 |
 | Mutants, slice                           | 26/30, 14/20         | 28/30, 20/20                  | SO7     |
-| Mutants, top                             | 26/30, 14/20         | 23/30 (open), 17/20           | SO15    |
+| Mutants, top                             | 26/30, 14/20         | 23/30 (open), 17/20           | SO17    |
 | SLVT share of cells                      | at most 35%          | 285 of 38,073 top cells       | M6      |
 | Channels between slice columns           | at most 12 um        | 11.8 um                       | M4      |
 
@@ -90,36 +92,28 @@ and equivalence proof as make targets and its sign-off configuration in
 
 Closed at this revision: the slice, SIGNOFF PASS in every check (run
 SO11 on the layout of S4c); at the top, every sign-off check but mutants
-on the layout of T11 (run SO15): setup and hold in func and shift at every
+on the layout of T12 (run SO17): setup and hold in func and shift at every
 corner, clocks (clock-pin slew and port skew), routing, LVS, parasitics,
 electrical, DRC on the sampled windows, IR drop, grid, placement, levels,
 constraints in both modes, crossings, equivalence, rtl, bench, coverage,
 power and gate-level simulation; the top's global route without overflow
-(T9); the scan flush and four-state reset run of the routed netlists of
-T11 (SF5, X5) and its own layout figures (M6).
+(T9); flat timing of T12 with its slices in func and shift at SS and FF
+(FT5). The scan flush, the four-state reset run and the layout
+figures were run on the netlists of T11 (SF5, X5, M6), not yet on T12.
 
 Open, with every miss also in `signoff/pending`:
 
-- Flat timing (FT4 on T11): hold -15.6 ps at SS in func and shift, from
-  slice 5's `block_data` registers into merge node 1. The slices' views
-  give each output the slice's late clock-to-output, so the top reads
-  those endpoints better than flat timing does; T11's repair stage took
-  the difference as hold margin at the fast corner, where flat hold now
-  passes (+3.3 ps), but the gap is wider at the slow corner. The stage now
-  repairs the slow corner as well (commit 4e7d23d: 1,060 buffers and
-  +5.1 ps at SS when tried ahead of the route); no run has routed it.
-- Late budgets (LB4 on T11): the enables of the two port clock gates miss
-  490 and 450 ps by 106.0 and 105.8 ps, and `ingress_ready` by 9.8 ps.
-  Each gate's clock comes 276 ps ahead of the registers' mean and the
-  ICGx5 asks 67 ps of setup, which leaves 82 ps from the pin to the
-  enable against 187 ps of buffered wire and an AND gate. The late
-  change, which may not touch the tree, repairs the port paths but cannot
-  close this alone; it needs a base tree whose port gates are clocked
-  later, or gates beside their pins. The late change (E5 on T11) brought
-  `ingress_ready` to +13.3 ps and the egress gate to +19.7 ps; the
-  ingress gate's enable stays at -47.7 ps at sign-off (SO16).
+- Late budgets on the base (LB5 on T12): at 490 and 450 ps, -27.6 ps
+  from `ingress_valid` into the dealer and -35.8 ps at the egress port
+  clock-gate enable, against -106.0 and -105.8 ps on T11 (LB4). The
+  repair stage now clocks each port gate later (SLVT gate, one BUFx24
+  below it, delay buffers ahead of it, the registers' latency kept); the
+  rest is the buffered path from each pin to its gate, which the late
+  change repairs. The late change on T11 (E5) left the dealer's gate
+  enable at -47.7 ps at sign-off (SO16); no late change on T12 has
+  finished yet.
 - Top mutants: 23 of 30 over all modules against 26; the seven survivors
-  change no port in any sequence found (runs SO8, SO15, F11).
+  change no port in any sequence found (runs SO8, SO15, SO17, F11).
 
 ## Layout of the repository
 
