@@ -174,8 +174,12 @@ The findings of both reviews are listed in the following table.
        (``top_route_07.rst``): on the routed base of T12 the late budgets
        read -27.6 ps (``ingress_valid`` into the dealer), -35.8 ps (the
        egress gate's enable) and +1.5 ps (``ingress_ready``) at SS (run
-       LB5), against -106.0, -105.8 and -9.8 ps on T11. No late change on T12
-       has finished yet.
+       LB5), against -106.0, -105.8 and -9.8 ps on T11. The late change on T12
+       (run E6) meets every late budget by its own extraction (+9.1 ps);
+       sign-off reads one endpoint, ``ingress_valid`` into the dealer's
+       ready register, at -1.0 ps (run SO18), since it counts the input
+       budget from another reference register than the late change's
+       session does.
    * - R14
      - serious
      - An asynchronously asserted reset gate dropped ``ingress_ready``

@@ -292,8 +292,8 @@ parasitics or a corner without paths, and leaves the slacks to sign-off.
 ``make handoff-selftest`` plants five faults in the slice's views and passes
 only if each fails with its own message. The slice's views were built on
 the layout of run S4c and read back (run V2), and the base top's on the
-layout of run T11 (run V3), and the late change's on the layout of run E5
-(run V4), each read back without errors.
+layout of run T12 (run V5), and the late change's on the layout of run E6
+(run V6), each read back without errors.
 
 8. Open Items
 =============
@@ -320,11 +320,12 @@ Late budgets       On the routed base of T12 at 490 and 450 ps: -27.6 ps
                    from ``ingress_valid`` into the dealer and -35.8 ps at
                    the egress port clock-gate enable, ``ingress_ready``
                    +1.5 ps (LB5); the late change repairs these paths
-Late change        Run E5 on T11: every port path meets the late budgets
-                   but the ingress port clock-gate enable, -47.7 ps at SS
-                   at sign-off (run SO16); 0.46% of cells changed, clock
-                   tree equal to the base, netlists proven equivalent. No
-                   late change on T12 has finished yet
+Late change        Run E6 on T12: every port path meets the late budgets
+                   by the late change's own extraction (+9.1 ps); sign-off
+                   reads one endpoint, ``ingress_valid`` into the dealer's
+                   ready register, at -1.0 ps at SS (run SO18); 0.43% of
+                   cells changed, clock tree equal to the base, netlists
+                   proven equivalent (EC6); flat timing passes (FTE2)
 Top mutants        23 of 30 caught against 26, no port sequence shows the rest
 =================  ================================================================
 

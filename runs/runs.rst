@@ -675,6 +675,54 @@ The function runs of the sign-off command are listed below.
      - ``make flat-timing``
      - Pass: setup +22.5 ps (SS); hold +8.4 ps (SS) and +3.0 ps (FF) in
        func and shift
+   * - X6, SF6, M7
+     - bcenc_top
+     - 5062efe, on the top of T12 and the slice of S4c
+     - ``make xprop scan-flush-top measure-top``
+     - Pass: no unknown output; 36 chains and 101,512 registers at the
+       top, 0 failing; layout figures pass (top SLVT 300 of 38,720
+       cells)
+   * - V5
+     - bcenc_top
+     - 49143d9, on the top of T12
+     - ``make handoff-top handoff-check-top``
+     - Pass: views built and read back (HANDOFF bcenc_top PASS)
+   * - E6a
+     - bcenc_top_eco
+     - 49143d9, on the routed top of run T12
+     - ``make top-eco``
+     - Stopped by the kernel for memory 10 minutes in (19.3 GB), beside
+       the sign-off SO17 and flat timing
+   * - E6
+     - bcenc_top_eco
+     - 49143d9, on the routed top of run T12
+     - ``make top-eco`` (7,553 s, 26.8 GB)
+     - Routed to 0 markers, every net wired; by its own extraction setup
+       +9.1 ps at SS, hold +2.1 ps FF; see ``top_eco_03.rst``
+   * - EC6
+     - bcenc_top_eco
+     - 5062efe, on E6 and T12
+     - ``make top-eco-count top-eco-clocks top-eco-equiv``
+     - Pass: 166 of 38,720 cells changed (0.43%); clock trees equal
+       (1,637 cells, 12,360 connections); 173,372 points proven
+       equivalent
+   * - FTE2
+     - both
+     - 5062efe, on E6 and the slice of S4c
+     - ``make flat-timing-eco``
+     - Pass: setup +17.3 ps (func, SS); hold +2.4 ps (SS) and +2.1 ps
+       (FF) in func, +9.3 and +2.1 ps in shift
+   * - V6
+     - bcenc_top_eco
+     - 5062efe, on E6
+     - ``make handoff-top-eco handoff-check-top-eco``
+     - Pass: views built and read back (HANDOFF bcenc_top_eco PASS)
+   * - C14
+     - both
+     - 5062efe
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the late
+       change's sign-off
+     - Pass in 2,079 s
    * - LB5
      - bcenc_top
      - 49143d9, on the top of run T12
@@ -690,5 +738,5 @@ Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_route_02.rst``, ``slice_route_02.rst``, ``top_floorplan_03.rst``,
 ``top_ir_01.rst``, ``top_route_03.rst``, ``top_eco_01.rst``,
 ``slice_route_03.rst``, ``top_route_04.rst``, ``top_route_05.rst``,
-``top_route_06.rst``, ``top_eco_02.rst`` and ``top_route_07.rst`` in
-this folder.
+``top_route_06.rst``, ``top_eco_02.rst``, ``top_route_07.rst`` and
+``top_eco_03.rst`` in this folder.

@@ -25,11 +25,13 @@ of 30 against 26. T12's repair stage clocks the port clock gates later
 took the late budgets on the base from -106.0 to -27.6 ps (run LB5), and
 repairs hold through the slices at both corners (flat timing passes, run
 FT5). The late change
-ran as an ECO on the routed top of T11 (run E5): 0.46% of the top's cells
-changed, the clock tree is unchanged, every net is routed, and every port
-path meets its late budget but the dealer's port clock-gate enable from
-`ingress_valid`, which sign-off reads at -47.7 ps (run SO16); no late
-change on T12 has finished yet.
+ran as an ECO on the routed top of T12 (run E6): 0.43% of the top's cells
+changed, the clock tree is unchanged, 173,372 points are proven
+equivalent, every net is routed, and both port clock-gate enables now meet
+their late budgets; its sign-off (run SO18) reads one endpoint 1.0 ps
+short, `ingress_valid` into the dealer's ready register, where the late
+change's own timing read +9.1 ps because it counts the input budget from
+another reference register.
 What is open is listed in `signoff/pending` and below.
 
 ## Targets and results
@@ -59,17 +61,17 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 | Top die area (bounding box)              | at most 315,000 um2  | 314,476 um2 (539.1 x 583.3 um) | T7, SO8 |
 | Late budgets on the routed base          | 490 ps / 450 ps      | -27.6 ps (ingress_valid into the dealer), -35.8 ps (egress port clock-gate enable), ingress_ready +1.5 ps at SS; the late change repairs these paths | LB5 |
 | Flat timing, both netlists               | 943 ps               | setup +22.5 ps SS; hold +8.4 ps SS, +3.0 ps FF in func and shift, on T12 and S4c | FT5 |
-| Late change: port paths at 490 / 450 ps  | 943 ps               | one endpoint -47.7 ps at SS, the ingress port clock-gate enable (open); every other port path met | SO16 |
-| Late change: cells changed               | at most 4%           | 175 of 38,073 (0.46%)         | E5      |
-| Late change: clock tree                  | unchanged            | no difference in 1,632 cells and 12,350 connections | E5 |
-| Scan flush of the routed netlists        | every chain          | 36 chains, 101,512 registers, pass | SF5 |
-| Four-state reset run, routed netlists    | no unknown output    | pass                          | X5      |
+| Late change: port paths at 490 / 450 ps  | 943 ps               | one endpoint -1.0 ps at SS, `ingress_valid` into the dealer's ready register (open); both port clock-gate enables and every other port path met | SO18 |
+| Late change: cells changed               | at most 4%           | 166 of 38,720 (0.43%)         | EC6     |
+| Late change: clock tree                  | unchanged            | no difference in 1,637 cells and 12,360 connections | EC6 |
+| Scan flush of the routed netlists        | every chain          | 36 chains, 101,512 registers, pass (top of T12) | SF6 |
+| Four-state reset run, routed netlists    | no unknown output    | pass (top of T12)             | X6      |
 | `slice_tile_cycles`                      | at most 2,200        | 2,088                         | SO7     |
 | Testbench                                | pass                 | 10 runs at the slice, 12 at the top, pass | SO7, SO8 |
 | Coverage, lines and branches             | 90%                  | 100% and 100%, 354 unreachable table entries excluded | SO7, SO8 |
 | Mutants, slice                           | 26/30, 14/20         | 28/30, 20/20                  | SO7     |
 | Mutants, top                             | 26/30, 14/20         | 23/30 (open), 17/20           | SO17    |
-| SLVT share of cells                      | at most 35%          | 285 of 38,073 top cells       | M6      |
+| SLVT share of cells                      | at most 35%          | 300 of 38,720 top cells       | M7      |
 | Channels between slice columns           | at most 12 um        | 11.8 um                       | M4      |
 
 ## Hand-off
@@ -80,8 +82,8 @@ SPEF at each corner and SDC for `func` and `shift`
 (`doc/integration.rst`, section 7, lists each view with its target).
 `make handoff-check` reads every view back. The slice's views were built
 from the routed database of S4c and read back without errors (run V2),
-those of the base top from T11 (run V3) and those of the late change from
-E5 (run V4). The integration notes
+those of the base top from T12 (run V5) and those of the late change from
+E6 (run V6). The integration notes
 (`doc/integration.rst`) give ports, budgets in both revisions, outline,
 pins, supply grid, bumps, scan chains and SRAM models. The late change is
 `make top-eco` (`flow/eco.mk`), with its cell count, clock-tree comparison
@@ -99,7 +101,7 @@ constraints in both modes, crossings, equivalence, rtl, bench, coverage,
 power and gate-level simulation; the top's global route without overflow
 (T9); flat timing of T12 with its slices in func and shift at SS and FF
 (FT5). The scan flush, the four-state reset run and the layout
-figures were run on the netlists of T11 (SF5, X5, M6), not yet on T12.
+figures pass on the top of T12 (SF6, X6, M7; the slice's from SF5 and M6).
 
 Open, with every miss also in `signoff/pending`:
 
@@ -109,9 +111,14 @@ Open, with every miss also in `signoff/pending`:
   repair stage now clocks each port gate later (SLVT gate, one BUFx24
   below it, delay buffers ahead of it, the registers' latency kept); the
   rest is the buffered path from each pin to its gate, which the late
-  change repairs. The late change on T11 (E5) left the dealer's gate
-  enable at -47.7 ps at sign-off (SO16); no late change on T12 has
-  finished yet.
+  change repairs. The late change on T12 (E6) meets them all by its
+  own extraction (+9.1 ps); see the next item.
+- Late change (SO18 on E6): setup at SS misses by 1.0 ps at one of 19,448
+  endpoints, `ingress_valid` into the dealer's ready register. The late
+  change's session loads SS and FF together, so its input budget counts
+  from a register clocked at 963.9 ps at SS, where sign-off, with SS
+  alone, counts from one at 974.1 ps; its setup repair is to take SS
+  alone or that gap as margin, and has not run again.
 - Top mutants: 23 of 30 over all modules against 26; the seven survivors
   change no port in any sequence found (runs SO8, SO15, SO17, F11).
 
