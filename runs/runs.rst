@@ -717,6 +717,14 @@ The function runs of the sign-off command are listed below.
      - 5062efe, on E6
      - ``make handoff-top-eco handoff-check-top-eco``
      - Pass: views built and read back (HANDOFF bcenc_top_eco PASS)
+   * - SO18
+     - bcenc_top_eco
+     - 5062efe, on E6
+     - every check, ``--record``, -j 8
+     - Open: 28 checks pass, frozen, equiv, clocks, routing, LVS, DRC and
+       IR among them; slack open (setup -1.0 ps at SS at one endpoint,
+       ``ingress_valid`` into the dealer's ready register; hold +2.1 ps);
+       mutants open (23 of 30); see ``top_eco_03.rst``
    * - C14
      - both
      - 5062efe

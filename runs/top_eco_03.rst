@@ -76,3 +76,25 @@ shift, FF  +3,091.2     +2.1        0
 
 Against FTE1 on E5 (setup -31.4 ps, hold -16.1 ps at SS), both the port
 clock-gate enable and the slow corner's hold at the slices' outputs pass.
+
+4 Sign-off SO18 on E6
+=====================
+
+``signoff run signoff/bcenc_top_eco.toml -j 8 --record`` on commit
+5062efe with the build of E6 (about 4,860 s): SIGNOFF OPEN, 28 checks
+pass and two stay open under their pending rows. Passing: frozen (4 of 4,
+the base's ports, logic, clock tree and outline kept), equiv, clocks,
+routing, LVS, parasitics, electrical, DRC on 638 windows, IR (1.26% on
+VDD, 1.36% on VSS), power (400.47 mW), goals (3 of 3, the cell share
+0.43% among them), bench, coverage and gate-level simulation. Open:
+slack, 29 of 30 items, setup in func at SS -1.0 ps at one of 19,448
+endpoints, ``ingress_valid`` into the dealer's ready register; hold
++2.1 ps. Mutants: 23 of 30, the base's RTL.
+
+The late change's own extraction read +9.1 ps on the same path, with the
+same data and capture clock arrivals. The difference is the input
+budget's reference: the late change's session loads SS and FF together,
+and its budget counts from a register clocked at 963.9 ps at SS; sign-off
+loads SS alone and counts from one at 974.1 ps (a merge node's entry
+register), 10.2 ps later. On E5 the same gap was 8.7 ps (-39.0 against
+-47.7 ps). Both port clock-gate enables pass at sign-off.
