@@ -403,13 +403,66 @@ timing_summary "pins moved"
 
 repair_design
 timing_summary "after repair_design"
+
+# The port budgets count from the register whose clock arrives nearest the
+# mean (at_mean_arrival). This session loads SS and FF together and chose
+# the register nearest the mean at both; a session with the slow corner
+# alone chooses the one nearest the slow mean, which may be clocked some
+# picoseconds apart (sign-off SO18 on run E6: 963.9 against 974.1 ps at SS). Setup repair keeps
+# that gap as margin on top of its own, so that the slow corner alone sees
+# the margin too.
+proc reference_gap {clock corner} {
+  set chosen {}
+  foreach key [array names ::clock_arrival::chosen "$clock,*"] {
+    lappend chosen $::clock_arrival::chosen($key)
+  }
+  if {[llength $chosen] != 1} {
+    error "expected one reference register for $clock, found [llength $chosen]"
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    error "no mean clock arrival of $clock at $corner"
+  }
+  set mean [dict get $means $corner]
+  set best_off {}
+  set best_time {}
+  set chosen_time {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} continue
+    set time [dict get $rising $name $corner]
+    if {$pin eq [lindex $chosen 0]} {
+      set chosen_time $time
+    }
+    set off [expr {abs($time - $mean)}]
+    if {$best_off eq {} || $off < $best_off} {
+      set best_off $off
+      set best_time $time
+    }
+  }
+  if {$chosen_time eq {} || $best_time eq {}} {
+    error "the reference register of $clock has no rising clock arrival at $corner"
+  }
+  note [format "reference register of %s at %s: %.1f ps here, %.1f ps nearest the %s mean alone" \
+    $clock $corner [sta::time_sta_ui $chosen_time] [sta::time_sta_ui $best_time] $corner]
+  return [expr {abs([sta::time_sta_ui $best_time] - [sta::time_sta_ui $chosen_time])}]
+}
+set setup_margin [expr {10.0 + [reference_gap core_clk SS]}]
+note [format "setup margin of the port paths: %.1f ps" $setup_margin]
 # Pin swaps, cloning and buffer removal rewire pins of nets that may be
 # held, which stops the session (ODB-0372), so setup repair sizes and
 # buffers only.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-timing_summary "after setup repair"
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
-timing_summary "after hold repair"
+# Hold repair keeps the setup margin too: without it, a hold buffer on an
+# input's stem (where the dealer's accepted and ready registers share
+# ingress_valid) spent 10.7 ps of the ready register's setup (run E7a).
+# Setup repair speeds paths up and may open hold misses at SS, so both run
+# twice.
+foreach round {1 2} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  timing_summary "after setup repair $round"
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_args
+  timing_summary "after hold repair $round"
+}
 
 unset_path_exceptions -to $other_endpoints
 timing_summary "after repair, every endpoint"
