@@ -45,6 +45,14 @@ $(ECO)/final.gds: $(ECO_STAMP)/stream.sha256
 	  $(TOP_VIEWS)/bcenc_slice.lef $(SLICE)/final.gds > $(ECO_LOG)/stream.log
 	mv $@.new $@
 
+# The routed late change, with the egress pins on the south edge
+.PHONY: top-eco-picture
+top-eco-picture: $(ECO)/reports/final.png
+
+$(ECO)/reports/final.png: $(ECO)/final.gds flow/scripts/picture_db.tcl
+	@mkdir -p $(ECO_REPORTS)
+	PICTURE_DB=$(ECO)/final.odb PICTURE_PNG=$@ $(PICTURE)
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

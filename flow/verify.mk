@@ -9,7 +9,7 @@ VERIFY_OUT := $(BUILD)/verify
 SCAN_FLUSH := python3 flow/scripts/scan_flush.py --build $(BUILD)
 XPROP      := python3 flow/scripts/xprop_check.py --build $(BUILD)
 
-.PHONY: scan-flush scan-flush-slice scan-flush-top scan-flush-selftest xprop xprop-selftest
+.PHONY: scan-flush scan-flush-slice scan-flush-top scan-flush-top-eco scan-flush-selftest xprop xprop-eco xprop-selftest
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
@@ -22,6 +22,12 @@ scan-flush-slice: slice-final
 scan-flush-top: top-final
 	$(SCAN_FLUSH) top --out $(VERIFY_OUT)/scan_flush_top
 
+# The late change's netlist. It adds no register to a chain and keeps the
+# base's chain order (its logic is proven equivalent to the base's), so the
+# base's chain list stands for it; a chain it broke fails here.
+scan-flush-top-eco: top-eco
+	$(SCAN_FLUSH) top --top-netlist $(BUILD)/bcenc_top_eco/final.v --out $(VERIFY_OUT)/scan_flush_top_eco
+
 # Passes only when a slice copy with one register skipped fails on that chain
 scan-flush-selftest:
 	$(SCAN_FLUSH) slice --selftest --out $(VERIFY_OUT)/scan_flush_selftest
@@ -31,6 +37,9 @@ scan-flush-selftest:
 # ----------------------------------------------------------------------------
 xprop: top-final
 	$(XPROP) --out $(VERIFY_OUT)/xprop
+
+xprop-eco: top-eco
+	$(XPROP) --top-netlist $(BUILD)/bcenc_top_eco/final.v --out $(VERIFY_OUT)/xprop_eco
 
 # Passes only when a top copy without its control reset shows unknown outputs
 xprop-selftest:
