@@ -175,11 +175,13 @@ The findings of both reviews are listed in the following table.
        read -27.6 ps (``ingress_valid`` into the dealer), -35.8 ps (the
        egress gate's enable) and +1.5 ps (``ingress_ready``) at SS (run
        LB5), against -106.0, -105.8 and -9.8 ps on T11. The late change on T12
-       (run E6) meets every late budget by its own extraction (+9.1 ps);
-       sign-off reads one endpoint, ``ingress_valid`` into the dealer's
-       ready register, at -1.0 ps (run SO18), since it counts the input
-       budget from another reference register than the late change's
-       session does.
+       (run E6) met every late budget by its own extraction (+9.1 ps), but
+       sign-off read ``ingress_valid`` into the dealer's ready register at
+       -1.0 ps (run SO18): it counts the input budget from the register
+       nearest the slow corner's mean, 10.2 ps later than the one the
+       late change's two-corner session chose. The late change now keeps
+       that gap as setup margin (``top_eco_04.rst``); on T12 (run E7)
+       sign-off passes setup at +15.3 ps and hold at +2.3 ps (run SO20).
    * - R14
      - serious
      - An asynchronously asserted reset gate dropped ``ingress_ready``

@@ -292,8 +292,8 @@ parasitics or a corner without paths, and leaves the slacks to sign-off.
 ``make handoff-selftest`` plants five faults in the slice's views and passes
 only if each fails with its own message. The slice's views were built on
 the layout of run S4c and read back (run V2), and the base top's on the
-layout of run T12 (run V5), and the late change's on the layout of run E6
-(run V6), each read back without errors.
+layout of run T12 (run V5), and the late change's on the layout of run E7
+(run V7), each read back without errors.
 
 8. Open Items
 =============
@@ -320,12 +320,13 @@ Late budgets       On the routed base of T12 at 490 and 450 ps: -27.6 ps
                    from ``ingress_valid`` into the dealer and -35.8 ps at
                    the egress port clock-gate enable, ``ingress_ready``
                    +1.5 ps (LB5); the late change repairs these paths
-Late change        Run E6 on T12: every port path meets the late budgets
-                   by the late change's own extraction (+9.1 ps); sign-off
-                   reads one endpoint, ``ingress_valid`` into the dealer's
-                   ready register, at -1.0 ps at SS (run SO18); 0.43% of
-                   cells changed, clock tree equal to the base, netlists
-                   proven equivalent (EC6); flat timing passes (FTE2)
+                   (E7, +15.3 ps at sign-off, SO20)
+Late change        Run E7 on T12 passes every sign-off check but mutants
+                   (run SO20): setup +15.3 ps at SS and hold +2.3 ps at FF
+                   at the late budgets; 0.44% of cells changed, clock tree
+                   equal to the base, netlists proven equivalent (EC7);
+                   flat timing passes (FTE3); its one open check is
+                   mutants, as the base's
 Top mutants        23 of 30 caught against 26, no port sequence shows the rest
 =================  ================================================================
 

@@ -20,5 +20,8 @@ signoff-top-eco: top-eco signoff-top
 	signoff run signoff/bcenc_top_eco.toml -j $(SIGNOFF_JOBS) --record
 
 # Flat timing, the four-state reset run, the scan flush and the physical
-# figures that the sign-off command does not measure
-signoff-own: flat-timing xprop scan-flush measure
+# figures that the sign-off command does not measure, and the late
+# change's cell count, clock-tree comparison, equivalence proof, flat
+# timing, reset run and scan flush
+signoff-own: flat-timing xprop scan-flush measure \
+  top-eco-count top-eco-clocks top-eco-equiv flat-timing-eco xprop-eco scan-flush-top-eco

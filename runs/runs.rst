@@ -740,11 +740,77 @@ The function runs of the sign-off command are listed below.
        port clock-gate enable, 8 endpoints), ``ingress_ready`` +1.5 ps,
        egress outputs +147.7 ps at SS; hold +7.8 ps and more at FF
 
+   * - C15
+     - both
+     - e1551ad
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the late
+       change E7
+     - Pass in 2,413 s
+   * - E7a
+     - bcenc_top_eco
+     - first form of e1551ad, on the routed top of run T12
+     - ``make top-eco``
+     - Stopped before routing: with the reference gap as setup margin
+       (16.4 ps) setup repair reached +17.3 ps, but hold repair spent
+       setup down to +6.6 ps; see ``top_eco_04.rst``
+   * - E7
+     - bcenc_top_eco
+     - e1551ad, on the routed top of run T12
+     - ``make top-eco`` (6,301 s, 26.0 GB)
+     - Routed to 0 markers in one attempt; by its own extraction setup
+       +19.5 ps at SS, hold +2.3 ps FF; see ``top_eco_04.rst``
+   * - EC7
+     - bcenc_top_eco
+     - e1551ad, on E7 and T12
+     - ``make top-eco-count top-eco-clocks top-eco-equiv``
+     - Pass: 171 of 38,720 cells changed (0.44%); clock trees equal
+       (1,637 cells, 12,360 connections); 173,372 points proven
+       equivalent
+   * - FTE3
+     - both
+     - e1551ad, on E7 and the slice of S4c
+     - ``make flat-timing-eco``
+     - Pass: setup +3.6 ps (func, SS); hold +9.1 ps (SS) and +2.3 ps
+       (FF) in func and shift
+   * - V7
+     - bcenc_top_eco
+     - e1551ad, on E7
+     - ``make handoff-top-eco handoff-check-top-eco``
+     - Pass: views built and read back (HANDOFF bcenc_top_eco PASS)
+   * - SF7, X7
+     - bcenc_top_eco
+     - 8b37ac6, on E7 and the slice of S4c
+     - ``make scan-flush-top-eco xprop-eco``
+     - Pass: 36 chains, 101,512 registers, 0 failing; no unknown port
+       sample in 50 cycles
+   * - SO19
+     - bcenc_top_eco
+     - e1551ad, on E7
+     - every check, ``--record``, -j 8; stopped after 26 checks
+     - 25 checks pass, frozen, equiv, clocks, routing, LVS and IR among
+       them; slack fails on its pending row alone (setup +15.3 ps at SS,
+       hold +2.3 ps FF), which was then removed; DRC and mutants not
+       reached; see ``top_eco_04.rst``
+   * - SO20
+     - bcenc_top_eco
+     - 8b37ac6, on E7
+     - every check, ``--record``, -j 8
+     - Open: 29 checks pass, slack (setup +15.3 ps at SS, hold +2.3 ps
+       FF), frozen, equiv, clocks, routing, LVS, DRC and IR (1.26% /
+       1.36%) among them; mutants open (23 of 30, the base's RTL); see
+       ``top_eco_04.rst``
+   * - C16
+     - both
+     - 8b37ac6
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the late
+       change's sign-off SO20
+     - Pass in 1,967 s
+
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
 ``slice_route_01.rst``, ``signoff_slice_01.rst``, ``top_route_01.rst``,
 ``top_route_02.rst``, ``slice_route_02.rst``, ``top_floorplan_03.rst``,
 ``top_ir_01.rst``, ``top_route_03.rst``, ``top_eco_01.rst``,
 ``slice_route_03.rst``, ``top_route_04.rst``, ``top_route_05.rst``,
-``top_route_06.rst``, ``top_eco_02.rst``, ``top_route_07.rst`` and
-``top_eco_03.rst`` in this folder.
+``top_route_06.rst``, ``top_eco_02.rst``, ``top_route_07.rst``,
+``top_eco_03.rst`` and ``top_eco_04.rst`` in this folder.

@@ -27,17 +27,17 @@ bcenc_top,synth_cells,30368
 bcenc_top,timed_endpoints,39354
 bcenc_top,wire_length_um,725759
 bcenc_top_eco,bench_slice_tile_cycles,2088
-bcenc_top_eco,cell_area_um2,6712.11
+bcenc_top_eco,cell_area_um2,6712.17
 bcenc_top_eco,core_area_um2,312005
 bcenc_top_eco,die_area_um2,314476
-bcenc_top_eco,eco_cell_share,0.0042873
+bcenc_top_eco,eco_cell_share,0.00441644
 bcenc_top_eco,excepted_endpoints,646
 bcenc_top_eco,exceptions,12
-bcenc_top_eco,hold_slack_ns,0.002148
+bcenc_top_eco,hold_slack_ns,0.002329
 bcenc_top_eco,max_delays_ns,10.943
 bcenc_top_eco,period_ns,0.943
-bcenc_top_eco,power_mw,400.474
-bcenc_top_eco,setup_slack_ns,-0.001002
+bcenc_top_eco,power_mw,400.472
+bcenc_top_eco,setup_slack_ns,0.01526
 bcenc_top_eco,synth_cells,30368
 bcenc_top_eco,timed_endpoints,39354
-bcenc_top_eco,wire_length_um,726674
+bcenc_top_eco,wire_length_um,726638

@@ -12,7 +12,7 @@ holds the AXI4-Lite registers.
 ![Routed top, run T12](runs/pictures/bcenc_top_route_T12.png)
 
 The block is not signed off at the top. Both levels run from RTL to GDS
-with the team's own flow, and the sign-off command has judged both in every
+with the project's own flow, and the sign-off command has judged both in every
 check. The slice is signed off: SIGNOFF PASS with 28 checks passing on the
 layout of run S4c (run SO11, commit 11dc592). The top's latest layout is run
 T12 (commit 3182fc9 to global route, 2b6aea7 for its repair stage and
@@ -25,13 +25,11 @@ of 30 against 26. T12's repair stage clocks the port clock gates later
 took the late budgets on the base from -106.0 to -27.6 ps (run LB5), and
 repairs hold through the slices at both corners (flat timing passes, run
 FT5). The late change
-ran as an ECO on the routed top of T12 (run E6): 0.43% of the top's cells
-changed, the clock tree is unchanged, 173,372 points are proven
-equivalent, every net is routed, and both port clock-gate enables now meet
-their late budgets; its sign-off (run SO18) reads one endpoint 1.0 ps
-short, `ingress_valid` into the dealer's ready register, where the late
-change's own timing read +9.1 ps because it counts the input budget from
-another reference register.
+ran as an ECO on the routed top of T12 (run E7, commit e1551ad): 0.44% of
+the top's cells changed, the clock tree is unchanged, 173,372 points are
+proven equivalent, every net is routed, and its sign-off (run SO20) passes
+setup (+15.3 ps at SS) and hold (+2.3 ps at FF) at the late budgets; like
+the base, it is OPEN on mutants alone.
 What is open is listed in `signoff/pending` and below.
 
 ## Targets and results
@@ -61,11 +59,12 @@ measurement, with the run that made it. Runs are recorded in `runs/`.
 | Top die area (bounding box)              | at most 315,000 um2  | 314,476 um2 (539.1 x 583.3 um) | T7, SO8 |
 | Late budgets on the routed base          | 490 ps / 450 ps      | -27.6 ps (ingress_valid into the dealer), -35.8 ps (egress port clock-gate enable), ingress_ready +1.5 ps at SS; the late change repairs these paths | LB5 |
 | Flat timing, both netlists               | 943 ps               | setup +22.5 ps SS; hold +8.4 ps SS, +3.0 ps FF in func and shift, on T12 and S4c | FT5 |
-| Late change: port paths at 490 / 450 ps  | 943 ps               | one endpoint -1.0 ps at SS, `ingress_valid` into the dealer's ready register (open); both port clock-gate enables and every other port path met | SO18 |
-| Late change: cells changed               | at most 4%           | 166 of 38,720 (0.43%)         | EC6     |
-| Late change: clock tree                  | unchanged            | no difference in 1,637 cells and 12,360 connections | EC6 |
-| Scan flush of the routed netlists        | every chain          | 36 chains, 101,512 registers, pass (top of T12) | SF6 |
-| Four-state reset run, routed netlists    | no unknown output    | pass (top of T12)             | X6      |
+| Late change: setup and hold at 490 / 450 ps | 943 ps            | setup +15.3 ps SS (`ingress_data[76]` into the dealer), TNS 0; hold +2.3 ps FF, +11.9 ps SS | SO20 |
+| Late change: cells changed               | at most 4%           | 171 of 38,720 (0.44%)         | EC7     |
+| Late change: clock tree                  | unchanged            | no difference in 1,637 cells and 12,360 connections | EC7 |
+| Late change: flat timing                 | 943 ps               | setup +3.6 ps SS; hold +9.1 ps SS, +2.3 ps FF in func and shift | FTE3 |
+| Scan flush of the routed netlists        | every chain          | 36 chains, 101,512 registers, pass (top of T12; late change E7) | SF6, SF7 |
+| Four-state reset run, routed netlists    | no unknown output    | pass (top of T12; late change E7) | X6, X7 |
 | `slice_tile_cycles`                      | at most 2,200        | 2,088                         | SO7     |
 | Testbench                                | pass                 | 10 runs at the slice, 12 at the top, pass | SO7, SO8 |
 | Coverage, lines and branches             | 90%                  | 100% and 100%, 354 unreachable table entries excluded | SO7, SO8 |
@@ -83,10 +82,12 @@ SPEF at each corner and SDC for `func` and `shift`
 `make handoff-check` reads every view back. The slice's views were built
 from the routed database of S4c and read back without errors (run V2),
 those of the base top from T12 (run V5) and those of the late change from
-E6 (run V6). The integration notes
+E7 (run V7). The integration notes
 (`doc/integration.rst`) give ports, budgets in both revisions, outline,
 pins, supply grid, bumps, scan chains and SRAM models. The late change is
-`make top-eco` (`flow/eco.mk`), with its cell count, clock-tree comparison
+`make top-eco` (`flow/eco.mk`; its routed layout of run E7, with the egress
+pins on the south edge, is `runs/pictures/bcenc_top_eco_route_E7.png`),
+with its cell count, clock-tree comparison
 and equivalence proof as make targets and its sign-off configuration in
 `signoff/bcenc_top_eco.toml`.
 
@@ -102,6 +103,10 @@ power and gate-level simulation; the top's global route without overflow
 (T9); flat timing of T12 with its slices in func and shift at SS and FF
 (FT5). The scan flush, the four-state reset run and the layout
 figures pass on the top of T12 (SF6, X6, M7; the slice's from SF5 and M6).
+The late change on T12 (E7): every sign-off check but mutants (SO20),
+with its frozen parts (ports, logic, clock tree, outline) kept, its cell
+count, clock-tree comparison and equivalence proof (EC7), flat timing
+(FTE3), scan flush and four-state reset run (SF7, X7) and views (V7).
 
 Open, with every miss also in `signoff/pending`:
 
@@ -111,16 +116,14 @@ Open, with every miss also in `signoff/pending`:
   repair stage now clocks each port gate later (SLVT gate, one BUFx24
   below it, delay buffers ahead of it, the registers' latency kept); the
   rest is the buffered path from each pin to its gate, which the late
-  change repairs. The late change on T12 (E6) meets them all by its
-  own extraction (+9.1 ps); see the next item.
-- Late change (SO18 on E6): setup at SS misses by 1.0 ps at one of 19,448
-  endpoints, `ingress_valid` into the dealer's ready register. The late
-  change's session loads SS and FF together, so its input budget counts
-  from a register clocked at 963.9 ps at SS, where sign-off, with SS
-  alone, counts from one at 974.1 ps; its setup repair is to take SS
-  alone or that gap as margin, and has not run again.
+  change repairs: on E7 sign-off reads +15.3 ps (SO20).
 - Top mutants: 23 of 30 over all modules against 26; the seven survivors
-  change no port in any sequence found (runs SO8, SO15, SO17, F11).
+  change no port in any sequence found (runs SO8, SO15, SO17, F11). The
+  late change keeps the base's RTL and its score (SO20).
+- Release 1.0: no `make signoff` from a clean checkout has run; the base
+  top's flow from RTL takes longer than a working session beside the
+  closure runs, and the figures above come from the stage-by-stage builds
+  named in each row.
 
 ## Layout of the repository
 
@@ -163,10 +166,10 @@ priority beside the top's detailed route (run C5, commit a8e7461).
 | `make top-bumps`         | Bump feed points of the top's grid for sign-off          |
 | `make top-eco`           | Late-change revision from the routed top                 |
 | `make handoff`           | Hand-off views of the slice and both top revisions       |
-| `make signoff`           | Both sign-off runs with `--record`, then the own checks below |
+| `make signoff`           | The sign-off runs of the slice, the top and the late change with `--record`, then the own checks below and the late change's |
 | `make flat-timing`       | Flat timing of the top with its eight slices, by mode and corner |
-| `make xprop`             | Four-state reset simulation of the top's netlist         |
-| `make scan-flush`        | Shift through every scan chain of both levels            |
+| `make xprop`             | Four-state reset simulation of the top's netlist (`xprop-eco`: the late change's) |
+| `make scan-flush`        | Shift through every scan chain of both levels (`scan-flush-top-eco`: the late change's top) |
 | `make measure`           | Utilization, channels, pin sides, SLVT share, clock skew and slew |
 | `make slice-check`       | Floorplan and scan targets of the placed slice           |
 | `make top-check`         | Floorplan targets of the placed top, the die area among them |
