@@ -805,6 +805,11 @@ The function runs of the sign-off command are listed below.
      - ``.ci/run`` on a clean clone with an empty HOME, beside the late
        change's sign-off SO20
      - Pass in 1,967 s
+   * - C17
+     - both
+     - abe3bef
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - Pass in 1,477 s
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
