@@ -14,6 +14,11 @@ FLAT_TOP_SPEF      ?= $(BUILD)/bcenc_top/final_%.spef
 FLAT_SLICE_SPEF    ?= $(BUILD)/bcenc_slice/final_%.spef
 FLAT_SPEF_OPTIONAL ?= 0
 
+# A run waits for the levels that it reads, so that make -j signoff starts
+# it after their final stages; a run on other files sets these empty.
+FLAT_PREREQ        ?= slice-final top-final
+FLAT_ECO_PREREQ    ?= slice-final top-eco
+
 # flat_command(mode, corner, log, settings that override the defaults)
 flat_command = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=flow/constraints/bcenc_top.$(1).sdc \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
@@ -30,7 +35,7 @@ flat_command = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=flow/constraints/bce
 
 # Every run goes ahead after a miss and leaves its exit status beside its
 # log, so one call lists the misses of all four.
-flat-run-%:
+flat-run-%: $(FLAT_PREREQ)
 	@mkdir -p $(FLAT)
 	@echo "flat timing $*"
 	@$(call flat_command,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT)/$*.log); \
@@ -50,7 +55,7 @@ flat-timing: $(addprefix flat-run-,$(FLAT_RUNS))
 FLAT_ECO := $(BUILD)/flat_eco
 
 .PHONY: flat-timing-eco
-flat-eco-run-%:
+flat-eco-run-%: $(FLAT_ECO_PREREQ)
 	@mkdir -p $(FLAT_ECO)
 	@echo "flat timing of the late change $*"
 	@$(call flat_command,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_ECO)/$*.log,\

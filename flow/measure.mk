@@ -8,6 +8,10 @@ MEASURE_TOP_DB   ?= $(BUILD)/bcenc_top/final.odb
 MEASURE_MODES    := func shift
 MEASURE_CORNERS  := SS FF
 
+# measure waits for the final stage of both levels; a run on other
+# databases sets MEASURE_PREREQ empty.
+MEASURE_PREREQ   ?= slice-final top-final
+
 MEASURE_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads 4
 
 .PHONY: measure measure-slice measure-top measure-selftest
@@ -46,7 +50,7 @@ measure-slice:
 measure-top:
 	$(call measure_level,top,$(or $(MEASURE_DB),$(MEASURE_TOP_DB)))
 
-measure:
+measure: $(MEASURE_PREREQ)
 	@status=0; \
 	$(MAKE) --no-print-directory measure-slice MEASURE_DB= || status=1; \
 	$(MAKE) --no-print-directory measure-top MEASURE_DB= || status=1; \
