@@ -810,6 +810,22 @@ The function runs of the sign-off command are listed below.
      - abe3bef
      - ``.ci/run`` on a clean clone with an empty HOME
      - Pass in 1,477 s
+   * - REL1
+     - both
+     - 5857cdb, clean clone, empty build
+     - ``make -j2 -k signoff``
+     - Failed in 23 s: flat timing, the late change's flat timing and the
+       layout figures had no prerequisite on the final stages, started at
+       once and failed on missing files (``FLAT-FAIL missing file``,
+       ``cannot measure: no database``); stopped. Fixed in 8650569
+   * - SO21
+     - bcenc_slice
+     - 5857cdb, on S4c
+     - every check, ``--release``, -j 4
+     - Pass: SIGNOFF PASS, 29 checks pass at the release bars (setup
+       +27.0 ps, hold +6.6 ps, mutants 28 of 30 against 85% and 20 of
+       20 in control logic, DRC on 58 of 288 windows, IR, gatesim 20 of
+       20); power 48.7 mW
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
