@@ -165,7 +165,22 @@ global_route -start_incremental
 # it gave the far sink 65.1 ps of slew as a BUFx12 and 67.1 ps as a
 # BUFx12f, against 60 ps at TT: the wire, not the drive, set the slew
 # (run SO14p).
+# Distances and the new buffer's place are taken at the sinks' clock pins.
+# An SRAM's origin lies far from its clock pin: in release run REL2 the
+# slice's level-1 store, its clock pin 20 um from its leaf and its origin
+# 63 um away, took a buffer of its own at that origin, and the 42 um wire
+# to the pin cost 2.3 ps of hold at FF into its write data (sign-off).
 set clock_split_um 60
+
+# Centre of a pin's shapes, in database units
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "no shape for pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [list $x $y]
+}
+
 set buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set split_nets {}
@@ -188,7 +203,7 @@ foreach name $clock_drivers {
   set far {}
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [pin_xy $iterm] x y
     if {abs($x - $x0) + abs($y - $y0) > $clock_split_um * $dbu} {
       lappend far $iterm
     }
@@ -197,7 +212,7 @@ foreach name $clock_drivers {
     set sum_x 0
     set sum_y 0
     foreach iterm $far {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [pin_xy $iterm] x y
       incr sum_x $x
       incr sum_y $y
     }
