@@ -818,6 +818,19 @@ The function runs of the sign-off command are listed below.
        layout figures had no prerequisite on the final stages, started at
        once and failed on missing files (``FLAT-FAIL missing file``,
        ``cannot measure: no database``); stopped. Fixed in 8650569
+   * - REL2
+     - both
+     - 8650569, clean clone, empty build
+     - ``make -j2 -k signoff``; stopped during the top's placement
+     - Slice rebuilt from RTL: through its route equal to S4c (repair
+       stage starts at the same -14.3 ps hold, 416 endpoints); route 0
+       markers in 2,738 s; the repair stage's clock split, added for the
+       top after S4c, gave the level-1 store's SRAM a clock buffer of its
+       own at the SRAM's origin, 42 um from its clock pin, where S4c
+       upsized the leaf: 514 hold buffers against 208. The slice's
+       sign-off failed hold alone: -2.3 ps at FF in func and shift, 3
+       endpoints into that SRAM's write data. Stopped; the split measures
+       at clock pins from 0e0bff0
    * - SO21
      - bcenc_slice
      - 5857cdb, on S4c
