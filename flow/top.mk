@@ -68,8 +68,10 @@ TOP_BACKEND := flow/scripts/backend_settings.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC)
 TOP_SLICE_VIEWS := $(TOP_VIEWS)/bcenc_slice.lef $(TOP_VIEWS)/bcenc_slice_SS.lib \
                    $(TOP_VIEWS)/bcenc_slice_TT.lib $(TOP_VIEWS)/bcenc_slice_FF.lib
 
-$(TOP_STAMP)/scan.sha256: $(TOP)/4_place.odb FORCE
-	$(call content_stamp,$(TOP)/4_place.odb flow/scripts/scan_stitch.tcl $(TOP_BACKEND))
+# Scan stitching reads the slice's views at every corner; in a serial build
+# from an empty folder they were not yet written (run PRE1).
+$(TOP_STAMP)/scan.sha256: $(TOP)/4_place.odb $(TOP_SLICE_VIEWS) FORCE
+	$(call content_stamp,$(TOP)/4_place.odb $(TOP_SLICE_VIEWS) flow/scripts/scan_stitch.tcl $(TOP_BACKEND))
 
 $(TOP_STAMP)/cts.sha256: $(TOP)/5_scan.odb $(TOP_SLICE_VIEWS) FORCE
 	$(call content_stamp,$(TOP)/5_scan.odb $(TOP_SLICE_VIEWS) flow/scripts/top_cts.tcl $(TOP_BACKEND))
