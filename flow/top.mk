@@ -57,8 +57,11 @@ $(TOP_STAMP)/floorplan.sha256: $(TOP)/1_synth.v $(TOP_VIEWS)/bcenc_slice.lef FOR
 $(TOP_STAMP)/pdn.sha256: $(TOP)/2_floorplan.odb FORCE
 	$(call content_stamp,$(TOP)/2_floorplan.odb flow/scripts/top_pdn.tcl $(TOP_SETTINGS))
 
-$(TOP_STAMP)/place.sha256: $(TOP)/3_pdn.odb FORCE
-	$(call content_stamp,$(TOP)/3_pdn.odb flow/scripts/top_place.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC))
+# Placement repairs against the slice's slow view, so new timing in it
+# places again: the top of T12 was placed with an earlier slice's view,
+# and its placement differs from one made with the view of S4c (run PRE1).
+$(TOP_STAMP)/place.sha256: $(TOP)/3_pdn.odb $(TOP_VIEWS)/bcenc_slice_SS.lib FORCE
+	$(call content_stamp,$(TOP)/3_pdn.odb $(TOP_VIEWS)/bcenc_slice_SS.lib flow/scripts/top_place.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC))
 
 TOP_BACKEND := flow/scripts/backend_settings.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC)
 
