@@ -831,6 +831,23 @@ The function runs of the sign-off command are listed below.
        sign-off failed hold alone: -2.3 ps at FF in func and shift, 3
        endpoints into that SRAM's write data. Stopped; the split measures
        at clock pins from 0e0bff0
+   * - REL3
+     - both
+     - cf6e67d, clean clone, empty build
+     - ``make -j2 -k signoff``; stopped in the slice's route
+     - Stopped after 33 minutes to restart from 5a9cc24, which adds the
+       slice's views to the top's scan stage (run PRE1)
+   * - PRE1
+     - bcenc_top
+     - cf6e67d and 5a9cc24, scratch clone with the slice of S4c
+     - ``make top-grt`` (serial)
+     - At cf6e67d the scan stage stopped: ``cannot read file
+       build/bcenc_top/views/bcenc_slice_FF.lib``, since only the tree
+       stage named the TT and FF views (fixed in 5a9cc24). At 5a9cc24:
+       floorplan and grid equal T12's; placement differs, since T12 was
+       placed with an earlier slice's view, which the placement stamp did
+       not name (fixed in 0922740); global route +15.8 ps setup, +10.0 ps
+       hold after repair, TNS 0 (T12: +15.0, +9.4); 1,202 s
    * - SO21
      - bcenc_slice
      - 5857cdb, on S4c
