@@ -856,6 +856,12 @@ The function runs of the sign-off command are listed below.
        +27.0 ps, hold +6.6 ps, mutants 28 of 30 against 85% and 20 of
        20 in control logic, DRC on 58 of 288 windows, IR, gatesim 20 of
        20); power 48.7 mW
+   * - C18
+     - both
+     - f7952da
+     - ``.ci/run`` on a clean clone with an empty HOME, beside release
+       run REL4
+     - Pass in 1,235 s
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
