@@ -848,6 +848,15 @@ The function runs of the sign-off command are listed below.
        placed with an earlier slice's view, which the placement stamp did
        not name (fixed in 0922740); global route +15.8 ps setup, +10.0 ps
        hold after repair, TNS 0 (T12: +15.0, +9.4); 1,202 s
+   * - REL4
+     - both
+     - 5a9cc24, clean clone, empty build
+     - ``make -j2 -k signoff``, started 15:51 UTC; running at this record
+     - Slice: ``final.def`` byte for byte that of S4c; sign-off SIGNOFF
+       PASS, 27 checks (lock N/A in the clone, passed alone after),
+       setup +27.0 ps, hold +6.6 ps. Top: global route +15.8 ps setup,
+       +10.0 ps hold, TNS 0; route started 17:55 UTC. See
+       ``release_01.rst``
    * - SO21
      - bcenc_slice
      - 5857cdb, on S4c
@@ -870,4 +879,5 @@ Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_ir_01.rst``, ``top_route_03.rst``, ``top_eco_01.rst``,
 ``slice_route_03.rst``, ``top_route_04.rst``, ``top_route_05.rst``,
 ``top_route_06.rst``, ``top_eco_02.rst``, ``top_route_07.rst``,
-``top_eco_03.rst`` and ``top_eco_04.rst`` in this folder.
+``top_eco_03.rst``, ``top_eco_04.rst`` and ``release_01.rst`` in this
+folder.

@@ -14,7 +14,9 @@ holds the AXI4-Lite registers.
 The block is not signed off at the top. Both levels run from RTL to GDS
 with the project's own flow, and the sign-off command has judged both in every
 check. The slice is signed off: SIGNOFF PASS with 28 checks passing on the
-layout of run S4c (run SO11, commit 11dc592). The top's latest layout is run
+layout of run S4c (run SO11, commit 11dc592), at the release bars too
+(run SO21), and again from an empty build, where the flow rebuilt S4c
+byte for byte (release run REL4, commit 5a9cc24). The top's latest layout is run
 T12 (commit 3182fc9 to global route, 2b6aea7 for its repair stage and
 49143d9 for its last step, with the slice of S4c). Its sign-off (run SO17)
 is OPEN on one check alone: 28 checks pass, setup (+18.7 ps) and hold
@@ -120,10 +122,17 @@ Open, with every miss also in `signoff/pending`:
 - Top mutants: 23 of 30 over all modules against 26; the seven survivors
   change no port in any sequence found (runs SO8, SO15, SO17, F11). The
   late change keeps the base's RTL and its score (SO20).
-- Release 1.0: no `make signoff` from a clean checkout has run; the base
-  top's flow from RTL takes longer than a working session beside the
-  closure runs, and the figures above come from the stage-by-stage builds
-  named in each row.
+- Release 1.0: no `make signoff` from a clean checkout has finished.
+  Release run REL4 (commit 5a9cc24, `runs/release_01.rst`) rebuilt the
+  slice from RTL byte for byte equal to S4c and signed it off (SIGNOFF
+  PASS), and took the base top through global route (+15.8 ps setup,
+  +10.0 ps hold); the top's route, repair stage, the late change and both
+  top sign-offs had not finished at this revision. Three earlier starts
+  found three faults of the flow that only an empty build shows (REL1,
+  REL2, PRE1), each fixed. The top figures above come from the
+  stage-by-stage builds named in each row; T12 itself does not rebuild
+  from the committed flow, since it was placed with an earlier slice's
+  view (PRE1).
 
 ## Layout of the repository
 
