@@ -328,6 +328,11 @@ Late change        Run E7 on T12 passes every sign-off check but mutants
                    flat timing passes (FTE3); its one open check is
                    mutants, as the base's
 Top mutants        23 of 30 caught against 26, no port sequence shows the rest
+Rebuild of T12     T12 was placed with an earlier slice's slow view and
+                   does not rebuild byte for byte from the committed flow
+                   (run PRE1); release run REL4 rebuilds the top from an
+                   empty build and had reached its route at this revision
+                   (``runs/release_01.rst``); the slice rebuilds as S4c
 =================  ================================================================
 
 The IR figures of section 4 (1.24% on VDD, 1.34% on VSS) are those of run
