@@ -331,7 +331,7 @@ Top mutants        23 of 30 caught against 26, no port sequence shows the rest
 Rebuild of T12     T12 was placed with an earlier slice's slow view and
                    does not rebuild byte for byte from the committed flow
                    (run PRE1); release run REL4 rebuilds the top from an
-                   empty build and had reached its route at this revision
+                   empty build and had routed it to 0 markers at this revision
                    (``runs/release_01.rst``); the slice rebuilds as S4c
 =================  ================================================================
 

@@ -86,12 +86,15 @@ Top
   PRE1 (the scan and tree databases are byte for byte those of PRE1);
   global route 1,067 s, +15.8 ps setup and +10.0 ps hold after repair,
   TNS 0.
-- Detailed route started at 17:55 UTC.
+- Detailed route: 14,548 markers after the first pass, 0 after the
+  seventh, in 3,137 s at 24.4 GB (T9's route, the base of T12: 14,240
+  after the first pass, 1 at its end).
+- The repair stage started at 18:55 UTC.
 
 4 What is open
 ==============
 
-At this record the base top's route, its repair stage, the late change,
+At this record the base top's repair stage, the late change,
 the sign-off of both top revisions and the project's own checks of REL4
 have not finished. No SIGNOFF result of the top from a clean checkout
 exists yet.

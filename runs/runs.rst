@@ -855,7 +855,8 @@ The function runs of the sign-off command are listed below.
      - Slice: ``final.def`` byte for byte that of S4c; sign-off SIGNOFF
        PASS, 27 checks (lock N/A in the clone, passed alone after),
        setup +27.0 ps, hold +6.6 ps. Top: global route +15.8 ps setup,
-       +10.0 ps hold, TNS 0; route started 17:55 UTC. See
+       +10.0 ps hold, TNS 0; route 14,548 to 0 markers in 3,137 s;
+       repair stage started 18:55 UTC. See
        ``release_01.rst``
    * - SO21
      - bcenc_slice

@@ -126,8 +126,9 @@ Open, with every miss also in `signoff/pending`:
   Release run REL4 (commit 5a9cc24, `runs/release_01.rst`) rebuilt the
   slice from RTL byte for byte equal to S4c and signed it off (SIGNOFF
   PASS), and took the base top through global route (+15.8 ps setup,
-  +10.0 ps hold); the top's route, repair stage, the late change and both
-  top sign-offs had not finished at this revision. Three earlier starts
+  +10.0 ps hold) and detailed route (0 markers); the top's repair stage,
+  the late change and both top sign-offs had not finished at this
+  revision. Three earlier starts
   found three faults of the flow that only an empty build shows (REL1,
   REL2, PRE1), each fixed. The top figures above come from the
   stage-by-stage builds named in each row; T12 itself does not rebuild
