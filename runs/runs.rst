@@ -872,6 +872,12 @@ The function runs of the sign-off command are listed below.
      - ``.ci/run`` on a clean clone with an empty HOME, beside release
        run REL4
      - Pass in 1,235 s
+   * - C19
+     - both
+     - 938cc28
+     - ``.ci/run`` on a clean clone with an empty HOME, beside release
+       run REL4's top repair stage
+     - Pass in 1,143 s
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
