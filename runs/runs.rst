@@ -878,6 +878,16 @@ The function runs of the sign-off command are listed below.
      - ``.ci/run`` on a clean clone with an empty HOME, beside release
        run REL4's top repair stage
      - Pass in 1,143 s
+   * - F12
+     - bcenc_top
+     - b747650, scratch clone
+     - mutants alone (``--only mutants -j 4``), with the configuration's
+       ``patience`` at 16 and at 4
+     - The same at both: 23 of 30 caught, 17 of 20 in control logic, the
+       same seven survivors, 769 s and 766 s. Every survivor's proof ran
+       under a CPU limit of 20 s at both settings, and the tool printed
+       "survivors were not tried for differences that no output uses:
+       the design is too large". A longer patience does not decide them
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
