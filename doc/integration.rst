@@ -330,9 +330,13 @@ Late change        Run E7 on T12 passes every sign-off check but mutants
 Top mutants        23 of 30 caught against 26, no port sequence shows the rest
 Rebuild of T12     T12 was placed with an earlier slice's slow view and
                    does not rebuild byte for byte from the committed flow
-                   (run PRE1); release run REL4 rebuilds the top from an
-                   empty build and had routed it to 0 markers at this revision
-                   (``runs/release_01.rst``); the slice rebuilds as S4c
+                   (run PRE1); release runs REL4 and REL5 rebuilt the
+                   top from an empty build to 0 markers and the slice
+                   as S4c, and stopped with the build machine before the
+                   top's final stage (``runs/release_01.rst``)
+Release run        a ``make signoff`` from an empty build takes about
+                   eight hours and more, longer than the build machine
+                   is held; no top sign-off from a clean checkout exists
 =================  ================================================================
 
 The IR figures of section 4 (1.24% on VDD, 1.34% on VSS) are those of run

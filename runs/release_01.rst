@@ -91,10 +91,73 @@ Top
   after the first pass, 1 at its end).
 - The repair stage started at 18:55 UTC.
 
-4 What is open
-==============
+The session ended during the top's repair stage, and the machine was
+replaced before the next one, so REL4's build is gone. Nothing after the
+top's detailed route was recorded from it.
 
-At this record the base top's repair stage, the late change,
-the sign-off of both top revisions and the project's own checks of REL4
-have not finished. No SIGNOFF result of the top from a clean checkout
-exists yet.
+4 Run REL5 (commit b747650)
+===========================
+
+A new clone of b747650 on a new machine of the same kind, started at
+19:40:10 UTC from an empty build with the procedure of section 1, and with
+the lock folder beside the clone, so that the lock check compares. Between
+5a9cc24 (REL4) and b747650 the flow changed only in 0922740, which names
+the slice's slow view in the top's placement stamp and changes no clean
+build. Read from the stage logs, their ``.time`` files, the sign-off
+output in ``make.log`` and ``git status`` in the clone.
+
+Slice
+-----
+
+- Stages from synthesis to GDS between 19:40 and 21:12 UTC: synthesis
+  79 s, placement 340 s, tree 186 s, global route 303 s, route 2,495 s
+  at 25.1 GB, the repair stage's last step 1,782 s at 25.1 GB, final
+  103 s. The first 40 minutes ran beside the two mutant runs of F12
+  (four jobs each, one after the other).
+- The repair stage upsized the same clock leaf as in S4c and REL4
+  (``clkbuf_leaf_203_core_clk_regs``, BUFx8 to BUFx10) and put in 208
+  hold buffers, as both did. The SHA-256 of ``final.def`` is
+  ``14730053c430acfbe04c580ad27d33fd47b92d5ac82b485753fd5849565dee37``.
+- Sign-off (``--record``, 21:12 to 21:32 UTC, 1,220 s, beside the top's
+  views): SIGNOFF PASS, 28 checks pass, the lock check among them (2 of
+  2); setup +27.0 ps (SS), hold +6.6 ps (FF), 48.7 mW, mutants 2 of 2
+  items, DRC on 58 of 288 windows. ``runs/signoff.csv`` is unchanged
+  (``git status`` clean in the clone).
+
+Top
+---
+
+- Slice views 36 to 48 s a corner, synthesis 20 s, floorplan 10 s, grid
+  358 s, placement 785 s, scan 46 s, tree 266 s.
+- Global route 1,759 s: +15.8 ps setup and +10.0 ps hold after repair,
+  TNS 0, 73% utilization, as in PRE1 and REL4.
+- Detailed route: 14,548, 1,647, 832, 22, 2, 2 and 0 markers after its
+  seven passes, in 3,933 s at 25.5 GB peak. REL4 read 14,548 after the
+  first pass and 0 after the seventh, in 3,137 s.
+- Repair stage, from 23:16 UTC: the flat hold lists at SS and FF
+  (343 s and 364 s) and the port-gate, clock and slew steps took to
+  23:30. Its last step read hold -70.9 ps at FF on the flat list of 932
+  endpoints (T12: -70.0 ps), found 1,367 endpoints under their margin
+  (T12: 1,326), put in 3,337 hold buffers (T12: 3,302), upsized no clock
+  buffer, and counted 4,571 cells new, resized or moved (T12: 4,542).
+  Its detailed route of all 31,849 signal nets began at 23:48 UTC and
+  read 17,899 markers after the first pass (T12: 17,178).
+
+5 Duration of a release run
+===========================
+
+Every step of REL5 so far took 1.2 to 1.7 times as long as the same step
+of REL4 on the earlier machine (global route 1,759 against 1,067 s, the
+slice's route 2,495 against 2,059 s), at the same thread counts. REL4
+reached the end of the top's route 3 h 4 min after its start, REL5 after
+3 h 39 min. The steps after the top's route have no time on record from
+an empty build. On the stage-by-stage builds, on the earlier machine,
+the three that follow one another from there took 4 h 41 min: the top's
+repair stage 5,365 s (T12), the late change 6,301 s (E7) and the late
+change's sign-off 5,200 s (SO20); the base's sign-off (5,471 s, SO17)
+and the own checks run beside them, and the flavour and final stages
+come on top. A release run therefore takes about eight hours on the
+earlier machine and more on this one. The build machine is held for at
+most eight hours at a time and then replaced with an empty disk (REL4's
+build was gone when REL5 began), so a ``make signoff`` from an empty
+build does not finish on it at the pinned thread counts.

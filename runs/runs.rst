@@ -851,13 +851,27 @@ The function runs of the sign-off command are listed below.
    * - REL4
      - both
      - 5a9cc24, clean clone, empty build
-     - ``make -j2 -k signoff``, started 15:51 UTC; running at this record
+     - ``make -j2 -k signoff``, started 15:51 UTC; stopped in the top's
+       repair stage when the session's machine was replaced
      - Slice: ``final.def`` byte for byte that of S4c; sign-off SIGNOFF
        PASS, 27 checks (lock N/A in the clone, passed alone after),
        setup +27.0 ps, hold +6.6 ps. Top: global route +15.8 ps setup,
        +10.0 ps hold, TNS 0; route 14,548 to 0 markers in 3,137 s;
        repair stage started 18:55 UTC. See
        ``release_01.rst``
+   * - REL5
+     - both
+     - b747650, clean clone, empty build, new machine
+     - ``make -j2 -k signoff``, started 19:40 UTC; stopped in the top's
+       repair stage at the end of the session
+     - Slice: the same repair as S4c and REL4 (one leaf to BUFx10, 208
+       hold buffers); sign-off SIGNOFF PASS, 28 checks with the lock
+       compared, setup +27.0 ps, hold +6.6 ps, ``runs/signoff.csv``
+       unchanged. Top: global route +15.8 ps setup, +10.0 ps hold, TNS
+       0 (1,759 s); route 14,548 to 0 markers in seven passes (3,933 s,
+       25.5 GB); repair stage: hold -70.9 ps at FF on 1,367 endpoints,
+       3,337 hold buffers, 4,571 cells new, resized or moved, every
+       signal net routed again. See ``release_01.rst``
    * - SO21
      - bcenc_slice
      - 5857cdb, on S4c

@@ -16,7 +16,8 @@ with the project's own flow, and the sign-off command has judged both in every
 check. The slice is signed off: SIGNOFF PASS with 28 checks passing on the
 layout of run S4c (run SO11, commit 11dc592), at the release bars too
 (run SO21), and again from an empty build, where the flow rebuilt S4c
-byte for byte (release run REL4, commit 5a9cc24). The top's latest layout is run
+byte for byte (release runs REL4, commit 5a9cc24, and REL5, commit
+b747650). The top's latest layout is run
 T12 (commit 3182fc9 to global route, 2b6aea7 for its repair stage and
 49143d9 for its last step, with the slice of S4c). Its sign-off (run SO17)
 is OPEN on one check alone: 28 checks pass, setup (+18.7 ps) and hold
@@ -122,15 +123,21 @@ Open, with every miss also in `signoff/pending`:
 - Top mutants: 23 of 30 over all modules against 26; the seven survivors
   change no port in any sequence found (runs SO8, SO15, SO17, F11). The
   late change keeps the base's RTL and its score (SO20).
-- Release 1.0: no `make signoff` from a clean checkout has finished.
-  Release run REL4 (commit 5a9cc24, `runs/release_01.rst`) rebuilt the
-  slice from RTL byte for byte equal to S4c and signed it off (SIGNOFF
-  PASS), and took the base top through global route (+15.8 ps setup,
-  +10.0 ps hold) and detailed route (0 markers); the top's repair stage,
-  the late change and both top sign-offs had not finished at this
-  revision. Three earlier starts
-  found three faults of the flow that only an empty build shows (REL1,
-  REL2, PRE1), each fixed. The top figures above come from the
+- Release 1.0: no `make signoff` from a clean checkout has finished, and
+  none can at the pinned thread counts on the build machine: the run
+  takes about eight hours on the earlier machine and more on the present
+  one, and the machine is held for at most eight hours and then replaced
+  with an empty disk (`runs/release_01.rst`, section 5). Release runs
+  REL4 (commit 5a9cc24) and REL5 (commit b747650) each rebuilt the slice
+  from RTL byte for byte equal to S4c and signed it off (SIGNOFF PASS;
+  in REL5 with the lock compared, 28 checks), and took the base top
+  through global route (+15.8 ps setup, +10.0 ps hold, TNS 0) and
+  detailed route (0 markers after seven passes, the same marker counts
+  in both). REL5 then ran the top's repair stage (3,337 hold buffers
+  against T12's 3,302) into its detailed route; neither run reached the
+  top's final stage, the late change or a top sign-off. Three earlier
+  starts found three faults of the flow that only an empty build shows
+  (REL1, REL2, PRE1), each fixed. The top figures above come from the
   stage-by-stage builds named in each row; T12 itself does not rebuild
   from the committed flow, since it was placed with an earlier slice's
   view (PRE1).
