@@ -331,9 +331,10 @@ Top mutants        23 of 30 caught against 26, no port sequence shows the rest
 Rebuild of T12     T12 was placed with an earlier slice's slow view and
                    does not rebuild byte for byte from the committed flow
                    (run PRE1); release runs REL4 and REL5 rebuilt the
-                   top from an empty build to 0 markers and the slice
-                   as S4c, and stopped with the build machine before the
-                   top's final stage (``runs/release_01.rst``)
+                   slice as S4c; REL5 took the top to its final stage
+                   (setup +6.5 ps, hold +2.0 ps), with one M2 marker
+                   that the repair stage's route left at slice 4's edge
+                   (``runs/release_01.rst``)
 Release run        a ``make signoff`` from an empty build takes about
                    eight hours and more, longer than the build machine
                    is held; no top sign-off from a clean checkout exists

@@ -140,24 +140,55 @@ Top
   endpoints (T12: -70.0 ps), found 1,367 endpoints under their margin
   (T12: 1,326), put in 3,337 hold buffers (T12: 3,302), upsized no clock
   buffer, and counted 4,571 cells new, resized or moved (T12: 4,542).
-  Its detailed route of all 31,849 signal nets began at 23:48 UTC and
-  read 17,899 markers after the first pass (T12: 17,178).
+  Its detailed route of all 31,849 signal nets began at 23:48 UTC:
+  17,899, 2,740, 2,226 and 51 markers after the first four passes
+  (T12: 17,178, 2,731, 2,278 and 19), then 1 marker in every later pass
+  to the end (T12: 0). The stage took 6,861 s at 26.1 GB peak and ended
+  at 01:24 UTC with that marker left: M2 spacing between slice 4's
+  abstract and net ``gen_node[2].u_merge/net3540`` at (206.92, 324.65)
+  um (``8_eco_drc.rpt``). Every net of two or more pins has a wire; no
+  antenna violation.
+- Flavour step (32 s): hold -12.6 ps at FF at 36 endpoints, all below the
+  dealer's port-gate driver, which with its 12 leaves took the SLVT
+  flavour: hold -12.6 to +2.0 ps at FF (T12: -11.3 to +3.0 ps, 29
+  endpoints).
+- Final stage (78 s): setup +6.5 ps (SS), hold +2.0 ps (FF), TNS 0;
+  227,283 um2 of cells, 73% (T12: +18.7 ps, +3.0 ps, 227,284 um2). No
+  stage reroutes after the repair stage, so the final layout keeps the
+  M2 marker, and the routing check of the top's sign-off will fail on
+  it.
+- The base top's sign-off (``--record``) and the late change started at
+  01:28 UTC, beside each other. At this record the sign-off had passed
+  lock, size, placement, structure, design and equiv; the run was stopped
+  at the end of the session with the rest unreported.
 
 5 Duration of a release run
 ===========================
 
-Every step of REL5 so far took 1.2 to 1.7 times as long as the same step
-of REL4 on the earlier machine (global route 1,759 against 1,067 s, the
+The steps of REL5 that REL4 also ran took 1.2 to 1.7 times as long as
+on the earlier machine (global route 1,759 against 1,067 s, the
 slice's route 2,495 against 2,059 s), at the same thread counts. REL4
 reached the end of the top's route 3 h 4 min after its start, REL5 after
-3 h 39 min. The steps after the top's route have no time on record from
-an empty build. On the stage-by-stage builds, on the earlier machine,
-the three that follow one another from there took 4 h 41 min: the top's
-repair stage 5,365 s (T12), the late change 6,301 s (E7) and the late
-change's sign-off 5,200 s (SO20); the base's sign-off (5,471 s, SO17)
-and the own checks run beside them, and the flavour and final stages
-come on top. A release run therefore takes about eight hours on the
-earlier machine and more on this one. The build machine is held for at
+3 h 36 min; REL5's top reached its final stage after 5 h 48 min (the
+repair stage 6,861 s against T12's 5,365 s). From there, on the
+stage-by-stage builds on the earlier machine, the late change took
+6,301 s (E7) and its sign-off 5,200 s (SO20), one after the other, while
+the base's sign-off (5,471 s, SO17) and the own checks run beside them.
+A release run therefore takes about eight hours on the earlier machine
+and about ten on this one, if its later steps are as much slower. The build machine is held for at
 most eight hours at a time and then replaced with an empty disk (REL4's
 build was gone when REL5 began), so a ``make signoff`` from an empty
 build does not finish on it at the pinned thread counts.
+
+6 What is open
+==============
+
+- No top sign-off, late change or own check of a clean build has
+  finished, so release 1.0 has no clean-checkout record of the top.
+- The repair stage's route of a clean build leaves one M2 spacing marker
+  at slice 4's edge. The stage moves on with a marker left. It should
+  instead route the nets at such a marker again, as the stage already
+  does before its route for the route stage's markers. Not yet changed
+  or tried.
+- The top's final stage of REL5 reads setup +6.5 ps at SS against T12's
+  +18.7 ps; sign-off figures of this layout were not reached.

@@ -862,8 +862,8 @@ The function runs of the sign-off command are listed below.
    * - REL5
      - both
      - b747650, clean clone, empty build, new machine
-     - ``make -j2 -k signoff``, started 19:40 UTC; stopped in the top's
-       repair stage at the end of the session
+     - ``make -j2 -k signoff``, started 19:40 UTC; stopped early in the
+       base top's sign-off at the end of the session
      - Slice: the same repair as S4c and REL4 (one leaf to BUFx10, 208
        hold buffers); sign-off SIGNOFF PASS, 28 checks with the lock
        compared, setup +27.0 ps, hold +6.6 ps, ``runs/signoff.csv``
@@ -871,7 +871,9 @@ The function runs of the sign-off command are listed below.
        0 (1,759 s); route 14,548 to 0 markers in seven passes (3,933 s,
        25.5 GB); repair stage: hold -70.9 ps at FF on 1,367 endpoints,
        3,337 hold buffers, 4,571 cells new, resized or moved, every
-       signal net routed again. See ``release_01.rst``
+       signal net routed again, 1 M2 spacing marker left at slice 4's
+       edge (6,861 s); flavour step hold -12.6 to +2.0 ps at FF; final
+       stage setup +6.5 ps, hold +2.0 ps, TNS 0. See ``release_01.rst``
    * - SO21
      - bcenc_slice
      - 5857cdb, on S4c
@@ -892,6 +894,12 @@ The function runs of the sign-off command are listed below.
      - ``.ci/run`` on a clean clone with an empty HOME, beside release
        run REL4's top repair stage
      - Pass in 1,143 s
+   * - C20
+     - both
+     - 5a0a4d4
+     - ``.ci/run`` on a clean clone with an empty HOME, beside release
+       run REL5's top repair stage
+     - Pass in 1,919 s
    * - F12
      - bcenc_top
      - b747650, scratch clone
