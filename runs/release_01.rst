@@ -158,9 +158,13 @@ Top
   M2 marker, and the routing check of the top's sign-off will fail on
   it.
 - The base top's sign-off (``--record``) and the late change started at
-  01:28 UTC, beside each other. At this record the sign-off had passed
-  lock, size, placement, structure, design and equiv; the run was stopped
-  at the end of the session with the rest unreported.
+  01:28 UTC, beside each other. At this record (01:33 UTC) the sign-off
+  had passed lock, size, placement, structure, design, equiv, grid,
+  parasitics, electrical, slack (30 of 30 items), crossings and corners.
+  From its timing reports: setup +6.5 ps at SS in func, hold +2.0 ps at
+  FF, +8.1 ps at TT and +11.8 ps at SS, the same hold in shift (T12 on
+  SO17: +18.7 ps; +3.0, +8.8 and +12.7 ps). The run was stopped at the
+  end of the session with the rest unreported.
 
 5 Duration of a release run
 ===========================
@@ -190,5 +194,6 @@ build does not finish on it at the pinned thread counts.
   instead route the nets at such a marker again, as the stage already
   does before its route for the route stage's markers. Not yet changed
   or tried.
-- The top's final stage of REL5 reads setup +6.5 ps at SS against T12's
-  +18.7 ps; sign-off figures of this layout were not reached.
+- REL5's top passes sign-off's slack check with setup +6.5 ps at SS,
+  against T12's +18.7 ps; its routing, DRC, LVS, clocks and IR checks
+  were not reached.

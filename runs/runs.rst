@@ -873,7 +873,9 @@ The function runs of the sign-off command are listed below.
        3,337 hold buffers, 4,571 cells new, resized or moved, every
        signal net routed again, 1 M2 spacing marker left at slice 4's
        edge (6,861 s); flavour step hold -12.6 to +2.0 ps at FF; final
-       stage setup +6.5 ps, hold +2.0 ps, TNS 0. See ``release_01.rst``
+       stage setup +6.5 ps, hold +2.0 ps, TNS 0; sign-off's slack check
+       passes (setup +6.5 ps SS, hold +2.0 ps FF, func and shift), the
+       rest unreported at the stop. See ``release_01.rst``
    * - SO21
      - bcenc_slice
      - 5857cdb, on S4c

@@ -136,9 +136,10 @@ Open, with every miss also in `signoff/pending`:
   in both). REL5 then ran the top's repair stage (3,337 hold buffers
   against T12's 3,302) and final stage: setup +6.5 ps, hold +2.0 ps, TNS
   0, with one M2 spacing marker left by the repair stage's route at the
-  edge of slice 4, where T12's route ended with none. The run stopped
-  early in the base top's sign-off; no top sign-off, late change or own
-  check of a clean build has finished. Three earlier
+  edge of slice 4, where T12's route ended with none. Its sign-off passed slack
+  (setup +6.5 ps at SS, hold +2.0 ps at FF, func and shift), parasitics,
+  electrical and nine other checks before the run was stopped; no top
+  sign-off, late change or own check of a clean build has finished. Three earlier
   starts found three faults of the flow that only an empty build shows
   (REL1, REL2, PRE1), each fixed. The top figures above come from the
   stage-by-stage builds named in each row; T12 itself does not rebuild
