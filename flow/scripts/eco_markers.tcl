@@ -25,7 +25,8 @@
 # written database holds no shape of it.
 
 # Reads a marker report of the detailed router. Returns a list of markers,
-# each a dict of type, layer, box {x0 y0 x1 y1} in um and sources. A line
+# each a dict of type, layer, box {x0 y0 x1 y1} in um and sources (a list
+# of kind:name words, names as the report writes them). A line
 # that is not understood stops here.
 proc eco_read_markers {file} {
   if {![file exists $file]} {
@@ -45,7 +46,9 @@ proc eco_read_markers {file} {
       }
       set marker [dict create type $type sources {} layer {} box {}]
     } elseif {[regexp {^srcs:(.*)$} $text -> sources]} {
-      dict set marker sources [string trim $sources]
+      # Taken apart at white space, not read as a Tcl list, which would
+      # drop the backslashes before the brackets of the names.
+      dict set marker sources [regexp -all -inline {\S+} $sources]
     } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
                  $text -> x0 y0 x1 y1 layer]} {
       dict set marker box [list $x0 $y0 $x1 $y1]
@@ -66,9 +69,11 @@ proc eco_read_markers {file} {
 }
 
 # Finds a net or an instance by the name that a marker report gives, which
-# escapes the brackets as the database does; the bare name is tried too.
+# escapes the brackets as the database does; the bare name and the name with
+# its brackets escaped are tried too.
 proc eco_marker_object {block kind name} {
-  foreach candidate [list $name [string map {"\\" ""} $name]] {
+  set bare [string map {"\\" ""} $name]
+  foreach candidate [list $name $bare [string map {"[" "\\[" "]" "\\]"} $bare]] {
     if {$kind eq "net"} {
       set object [$block findNet $candidate]
     } else {

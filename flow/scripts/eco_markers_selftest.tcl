@@ -25,6 +25,10 @@ if {[dict get $marker layer] ne "M2" || [dict get $marker box] ne {206.9150 324.
   puts "FAIL tests/cases/markers_one.rpt: layer or box read wrong: $marker"
   incr failures
 }
+if {[dict get $marker sources] ne [list {inst:gen_slice\[4\].u_slice} {net:gen_node\[2\].u_merge/net3540}]} {
+  puts "FAIL tests/cases/markers_one.rpt: sources read wrong: [dict get $marker sources]"
+  incr failures
+}
 foreach file {tests/cases/markers_bad_line.rpt tests/cases/markers_no_box.rpt tests/cases/markers_missing.rpt} {
   if {[catch {eco_read_markers $file} message]} {
     puts "ok   $file stops the reader: $message"
