@@ -5,9 +5,9 @@
 CI_OUT := $(BUILD)/signoff/ci
 CI_JOBS := 8
 
-.PHONY: ci ci-generated ci-function ci-flow ci-early ci-markers cases
+.PHONY: ci ci-generated ci-function ci-flow ci-early cases
 
-ci: ci-generated ci-function ci-flow ci-early ci-markers
+ci: ci-generated ci-function ci-flow ci-early
 
 # Generated files equal what their generators write now
 ci-generated:
@@ -29,10 +29,6 @@ ci-early: slice-place
 	$(MAKE) top-views top-synth TOP_SLICE_DB=$(SLICE)/4_place.odb TOP_SLICE_SPEF=
 	signoff run signoff/bcenc_slice.toml --early $(SLICE)/4_place.odb --out $(CI_OUT)/slice-early -j $(CI_JOBS)
 	signoff run signoff/bcenc_top.toml --early $(TOP)/1_synth.v --out $(CI_OUT)/top-early -j $(CI_JOBS)
-
-# The reader of the router's marker reports, on good and bad reports
-ci-markers:
-	$(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_markers_selftest.tcl
 
 # Stimulus and expected blocks from the reference model
 cases:

@@ -24,7 +24,7 @@ top-eco: $(ECO)/final.gds
 $(ECO_STAMP)/eco.sha256: $(TOP)/final.gds FORCE
 	$(call content_stamp,$(TOP)/final.odb $(TOP)/final_SS.spef $(TOP)/final_FF.spef \
 	  $(TOP_VIEWS)/bcenc_slice.lef $(TOP_VIEWS)/bcenc_slice_SS.lib $(TOP_VIEWS)/bcenc_slice_FF.lib \
-	  flow/scripts/eco_late_change.tcl flow/scripts/eco_route.tcl flow/scripts/eco_markers.tcl $(ECO_FUNC_SDC) $(TOP_BACKEND))
+	  flow/scripts/eco_late_change.tcl flow/scripts/eco_route.tcl $(ECO_FUNC_SDC) $(TOP_BACKEND))
 
 $(ECO_STAMP)/stream.sha256: $(ECO)/final.odb $(SLICE)/final.gds FORCE
 	$(call content_stamp,$(ECO)/final.def $(SLICE)/final.gds $(TOP_VIEWS)/bcenc_slice.lef flow/scripts/stream.py)

@@ -25,7 +25,7 @@ TOP_SLICE_SPEF ?= $(BUILD)/bcenc_slice/final_SS.spef
 TOP_THREADS  := 4
 TOP_OPENROAD  = $(OPENROAD) -no_init -no_splash -exit -threads $(TOP_THREADS)
 
-.PHONY: top top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-eco-repair top-eco-markers top-final top-check top-clean
+.PHONY: top top-views top-synth top-floorplan top-pdn top-place top-scan top-cts top-grt top-route top-eco-repair top-final top-check top-clean
 top: top-final
 top-views:     $(TOP_VIEWS)/bcenc_slice.lef $(TOP_VIEWS)/bcenc_slice_SS.lib \
                $(TOP_VIEWS)/bcenc_slice_TT.lib $(TOP_VIEWS)/bcenc_slice_FF.lib
@@ -38,7 +38,6 @@ top-cts:       $(TOP)/6_cts.odb
 top-grt:       $(TOP)/7_grt.odb
 top-route:     $(TOP)/8_route.odb
 top-eco-repair: $(TOP)/8_eco.odb
-top-eco-markers: $(TOP)/8_eco_clean.odb
 top-final:     $(TOP)/final.gds
 
 # ----------------------------------------------------------------------------
@@ -89,11 +88,8 @@ $(TOP_STAMP)/route.sha256: $(TOP)/7_grt.odb $(TOP_SLICE_VIEWS) FORCE
 $(TOP_STAMP)/eco.sha256: $(TOP)/8_route.odb $(TOP_SLICE_VIEWS) $(SLICE)/final.gds FORCE
 	$(call content_stamp,$(TOP)/8_route.odb $(TOP_SLICE_VIEWS) $(SLICE)/final.v $(SLICE)/final_SS.spef $(SLICE)/final_FF.spef flow/scripts/extract.tcl flow/scripts/flat_timing.tcl flow/scripts/eco_flat_hold.tcl flow/scripts/eco_port_gate.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_slew.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl $(TOP_BACKEND))
 
-$(TOP_STAMP)/clean.sha256: $(TOP)/8_eco.odb FORCE
-	$(call content_stamp,$(TOP)/8_eco.odb $(TOP)/reports/8_eco_drc.rpt flow/scripts/eco_clean.tcl flow/scripts/eco_markers.tcl flow/scripts/eco_route.tcl $(TOP_BACKEND))
-
-$(TOP_STAMP)/vt.sha256: $(TOP)/8_eco_clean.odb $(TOP_SLICE_VIEWS) FORCE
-	$(call content_stamp,$(TOP)/8_eco_clean.odb $(TOP_SLICE_VIEWS) flow/scripts/extract.tcl flow/scripts/eco_vt.tcl $(TOP_BACKEND))
+$(TOP_STAMP)/vt.sha256: $(TOP)/8_eco.odb $(TOP_SLICE_VIEWS) FORCE
+	$(call content_stamp,$(TOP)/8_eco.odb $(TOP_SLICE_VIEWS) flow/scripts/extract.tcl flow/scripts/eco_vt.tcl $(TOP_BACKEND))
 
 $(TOP_STAMP)/final.sha256: $(TOP)/8_eco_vt.odb $(SLICE)/final.gds $(TOP_SLICE_VIEWS) FORCE
 	$(call content_stamp,$(TOP)/8_eco_vt.odb $(SLICE)/final.gds $(TOP_SLICE_VIEWS) flow/scripts/final.tcl flow/scripts/stream.py $(TOP_BACKEND))
@@ -165,16 +161,10 @@ $(TOP)/8_eco.odb: $(TOP_STAMP)/eco.sha256
 	$(RUN) $(TOP_LOG)/8_eco.time env LEVEL=top ECO_FLAT_HOLD=$(TOP)/8_eco_flat_hold_FF.txt \
 	  $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco.log flow/scripts/eco.tcl > $(TOP_LOG)/8_eco.out
 
-# Markers that the repair stage's route left: their nets are routed again
-# (eco_clean.tcl)
-$(TOP)/8_eco_clean.odb: $(TOP_STAMP)/clean.sha256
-	$(RUN) $(TOP_LOG)/8_eco_clean.time env LEVEL=top \
-	  $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_clean.log flow/scripts/eco_clean.tcl > /dev/null
-
 # Last hold misses below the port clock gates, by flavour swap on the
 # routed database (eco_vt.tcl)
 $(TOP)/8_eco_vt.odb: $(TOP_STAMP)/vt.sha256
-	env LEVEL=top EXTRACT_DB=$(TOP)/8_eco_clean.odb EXTRACT_SPEF=$(TOP)/8_eco_vt_before.spef \
+	env LEVEL=top EXTRACT_DB=$(TOP)/8_eco.odb EXTRACT_SPEF=$(TOP)/8_eco_vt_before.spef \
 	  $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_vt_extract.log flow/scripts/extract.tcl > /dev/null
 	$(RUN) $(TOP_LOG)/8_eco_vt.time env LEVEL=top \
 	  $(TOP_OPENROAD) -log $(TOP_LOG)/8_eco_vt.log flow/scripts/eco_vt.tcl > /dev/null

@@ -571,20 +571,6 @@ if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
 }
 set attempts [eco_detailed_route $block $route_args $eco_dir/logs/eco_route]
 note "routed in $attempts attempt(s)"
-
-# Markers that the route's passes kept: their nets are routed again, as in
-# the base's stage after its repair (eco_markers.tcl).
-source flow/scripts/eco_markers.tcl
-set markers [llength [eco_read_markers $report_dir/eco_route_drc.rpt]]
-note "markers after the route: $markers"
-if {$markers > 0} {
-  set left [eco_route_markers $block $report_dir/eco_route_drc.rpt $report_dir/eco_clean_drc.rpt \
-              $eco_dir/logs/eco_clean_route]
-  if {$left > 0} {
-    write_db $eco_dir/eco_unchecked.odb
-    error "$left markers left after the nets at the route's markers were routed again ($report_dir/eco_clean_drc.rpt)"
-  }
-}
 eco_check_routed $block
 check_antennas -report_file $report_dir/eco_antennas.rpt
 

@@ -20,7 +20,7 @@ set_thread_count $thread_count
 
 set vt_db $build_dir/8_eco_vt.odb
 
-read_db $build_dir/8_eco_clean.odb
+read_db $build_dir/8_eco.odb
 define_corners FF
 foreach lib [concat [corner_libs FF] $sram_libs [list [slice_lib FF]]] {
   read_liberty -corner FF $lib
@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
   dict set drivers [$inst getName] $leaves
 }
 if {[dict size $drivers] == 0} {
-  error "no port gate driver in $build_dir/8_eco_clean.odb"
+  error "no port gate driver in $build_dir/8_eco.odb"
 }
 
 # The driver above a register's clock pin, if it is a port gate's
