@@ -25,3 +25,15 @@ signoff-top-eco: top-eco signoff-top
 # timing, reset run and scan flush
 signoff-own: flat-timing xprop scan-flush measure \
   top-eco-count top-eco-clocks top-eco-equiv flat-timing-eco xprop-eco scan-flush-top-eco
+
+# Under `make signoff` the base's own checks wait for the late change. The
+# late change and then its sign-off are the longest chain after the base's
+# final stage, but make gave both job slots to the slice's sign-off, its
+# scan flush and flat timing ahead of it (REL5, resumed at 91cd39b). So the
+# late change starts beside the slice's and the base's sign-off, and the own
+# checks, about 7 GB a flat timing run, run beside the late change's
+# sign-off and not beside the late change's 26 GB.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+flat-run-func_SS flat-run-func_FF flat-run-shift_SS flat-run-shift_FF \
+  scan-flush-slice scan-flush-top xprop measure: | top-eco
+endif
