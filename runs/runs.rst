@@ -912,6 +912,30 @@ The function runs of the sign-off command are listed below.
        under a CPU limit of 20 s at both settings, and the tool printed
        "survivors were not tried for differences that no output uses:
        the design is too large". A longer patience does not decide them
+   * - MK1
+     - bcenc_top
+     - a27d0be and 59b2c11, on REL5's repair stage (its ``8_eco.odb``)
+     - new stage ``8_eco_clean``: the net at the repair stage's one
+       marker (``gen_node[2].u_merge/net3540``) loses its wires, a
+       temporary M2 obstruction covers the marker's box grown by 0.1 um,
+       every other net keeps its wires and guide, and the detailed router
+       runs on 14 threads; a first trial the same but with every other
+       net's route guide taken off
+     - Stopped, not converging. The router's first pass over the whole
+       top ends with 710 markers (27 min 22 s; the trial: 716 in 20 min
+       47 s), and its second pass still holds 709 at half-way (10 min
+       50 s; the trial: 714). The first start of the stage had stopped at
+       once: the marker report's names were read as a Tcl list, which
+       dropped the backslashes, so the net was not found (fixed in
+       59b2c11). Both commits are taken out again in 91cd39b. The cause of
+       the marker, read from the net's wire and the slices' placement:
+       each slice's abstract obstructs M1 to M6 from its west edge, and
+       the M3 track nearest that edge lies 27 nm outside it at all eight
+       slices, so an M2-M3 via on that track puts its M2 pad 13 nm from
+       the obstruction. The net runs 34 um up that track from such a via,
+       and each of the ten M3 tracks within 0.4 um west of it holds other
+       nets' wires somewhere in that span, so none is free over all of
+       it. See ``release_01.rst``, section 7
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,

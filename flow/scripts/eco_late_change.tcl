@@ -220,6 +220,14 @@ set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_cloc
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Without a global route in this session, the incremental route starts from
+# routes rebuilt from the base's route guides, and the resizer builds its
+# buffer trees on them. On the base of release run REL5 the rebuilt route of
+# u_ingress_dealer/accept reached one of its three loads, and setup repair
+# stopped on it (RSZ-0074, "found route to 1 pins, expected 3"), a net that
+# no step of this session had changed. A global route of the whole top
+# first gives every net a route of the router's own.
+global_route -allow_congestion -congestion_report_file $report_dir/eco_base_congestion.rpt
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
