@@ -220,13 +220,18 @@ set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_cloc
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# Without a global route in this session, the incremental route starts from
-# routes rebuilt from the base's route guides, and the resizer builds its
-# buffer trees on them. On the base of release run REL5 the rebuilt route of
+# Every signal net is routed again in full, and the clock nets keep their
+# wires (see eco_route.tcl). The signal nets lose their wires here, ahead of
+# the repair, and the global router routes them all: with the wires still
+# on, it routes no net, and the incremental route starts from routes rebuilt
+# from the base's route guides, on which the resizer builds its buffer
+# trees. On the base of release run REL5 the rebuilt route of
 # u_ingress_dealer/accept reached one of its three loads, and setup repair
 # stopped on it (RSZ-0074, "found route to 1 pins, expected 3"), a net that
-# no step of this session had changed. A global route of the whole top
-# first gives every net a route of the router's own.
+# no step of this session had changed. Routed afresh, the 38,117 signal
+# nets of that base took 28 s with no overflow (a trial on its database).
+source flow/scripts/eco_route.tcl
+note "signal nets routed again in full: [eco_unroute_signal_nets $block]"
 global_route -allow_congestion -congestion_report_file $report_dir/eco_base_congestion.rpt
 global_route -start_incremental
 
@@ -541,10 +546,7 @@ note "nets to route again: [llength $rerouted]"
 # allowed and left to the detailed router.
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
-# Every signal net is routed again in full, and the clock nets keep their
-# wires (see eco_route.tcl).
-source flow/scripts/eco_route.tcl
-note "signal nets routed again in full: [eco_unroute_signal_nets $block]"
+# The signal nets lost their wires before the repair (see above).
 
 # ----------------------------------------------------------------------------
 # Clock network unchanged
