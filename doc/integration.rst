@@ -120,6 +120,15 @@ L                      278,247 um2
 The notch holds a hard placement blockage and an obstruction on every routing
 layer. Signals are routed up to M7, and M8 and M9 carry only the power grid.
 
+The slice's abstract obstructs M1 to M6 from its west edge to 157.086 um
+east of it (``write_abstract_lef -bloat_occupied_layers``). At the slices'
+placed x positions (35.856, 206.928 and 378.000 um) the M3 track nearest
+that edge lies 27 nm outside it, so an M2-M3 via on that track puts its M2
+pad 13 nm from the obstruction, which the router flags as M2 spacing. On
+the top of release run REL5 the repair stage's route left one such marker,
+at slice 4 (``runs/release_01.rst``, section 7). A floorplan that keeps
+that track free beside each slice's west edge has not been built.
+
 The routed top of run T7 holds 6,085.4 um2 of the top's standard cells
 beside its eight slices (run SO8). A slice holds 9,294.4 um2 of standard
 cells and five SRAMs of 5,428.5 um2 in a die of 27,517.7 um2 (run SO11).

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ===================================================
-Runs REL1 to REL4: make signoff from an empty build
+Runs REL1 to REL5: make signoff from an empty build
 ===================================================
 
 1 Procedure
@@ -197,3 +197,66 @@ build does not finish on it at the pinned thread counts.
 - REL5's top passes sign-off's slack check with setup +6.5 ps at SS,
   against T12's +18.7 ps; its routing, DRC, LVS, clocks and IR checks
   were not reached.
+
+7 REL5 resumed (commits 91cd39b to 4beb854)
+==========================================
+
+At the start of the next session (01:56 UTC) the machine was the same one,
+and REL5's clone and its build folder were still there. Everything below
+ran in that clone, on REL5's databases, after ``git pull`` to the commit
+named. It is not a run from an empty build: no stage of either level was
+built again (their input stamps were unchanged), and the late change ran
+twice before it got through.
+
+Marker at slice 4's edge (run MK1)
+----------------------------------
+
+The net ``gen_node[2].u_merge/net3540`` runs 34 um up the M3 track at
+x = 206.901 um, from an M2-M3 via at y = 324.657 um to one at 358.335
+um. The via's M2 pad reaches x = 206.915 um, 13 nm from slice 4's M2
+obstruction, which starts at the slice's west edge (206.928 um): the
+marker. The slices' abstracts obstruct M1 to M6 from their west edge on
+(``write_abstract_lef -bloat_occupied_layers``), and all eight slices sit
+so that the M3 track nearest that edge lies 27 nm outside it (M3 tracks at
+9 + 36k nm; west edges at 35,856, 206,928 and 378,000 nm). An M2-M3 via on
+that track therefore breaks M2 spacing wherever the slice's obstruction
+runs beside it. Each of the ten M3 tracks within 0.4 um west of the edge
+holds other nets' wires somewhere between y = 324.6 and 358.4 um, so no
+single track takes the net's run.
+
+A stage after the repair stage that routes again only the nets at markers
+(a27d0be, 59b2c11) did not converge: with every other net's wires kept,
+the router's first pass over the whole top ended with 710 markers (27
+min) and its second pass still held 709 half-way; a trial with the other
+nets' route guides taken off gave 716 and 714. Both were stopped, and the
+stage was taken out again (91cd39b). The fix at the cause is in the
+floorplan: keep that M3 track beside each slice's west edge free, with an
+M3 routing obstruction one track wide over the slice's height. Moving the
+slices does not help: a site is 54 nm, so a slice one or more sites away
+has its nearest M3 track 27 nm or 9 nm outside its edge. The obstruction
+changes the top from its floorplan on, and it has not been built.
+
+Runs
+----
+
+- ``make -j2 -k signoff`` at 91cd39b, then ``make -j3 -k signoff`` at
+  5ef679b (03:38 UTC): the slice's sign-off again gave SIGNOFF PASS with
+  28 checks (the figures unchanged). In the first start make gave both job
+  slots to the slice's sign-off, its scan flush and flat timing ahead of
+  the late change; 5ef679b makes the base's own checks wait for the late
+  change under ``make signoff``.
+- The late change stopped after 138 s in setup repair, on RSZ-0074: "Failed
+  to build tree from global routes for pin 'u_ingress_dealer/_0862_/Y' and
+  net 'u_ingress_dealer/accept' ... found route to 1 pins, expected 3".
+  No step of the session had changed that net; the resizer built its tree
+  on a route that the incremental global route had rebuilt from the base's
+  route guides. A global route before the incremental one (bcd2690) routed
+  no net, since every signal net still had its wires, and the same error
+  came back (146 s). In 4beb854 the signal nets lose their wires before the
+  repair (the late change routes every signal net again in full anyway),
+  and a global route of all 38,117 of them takes 28 s with no overflow.
+  Since make gives up on a target's dependants once the target fails, the
+  base's own checks were run by ``make -j2 -k flat-timing xprop scan-flush
+  measure`` and the late change by ``make -k top-eco``, beside the base's
+  sign-off.
+

@@ -936,6 +936,46 @@ The function runs of the sign-off command are listed below.
        and each of the ten M3 tracks within 0.4 um west of it holds other
        nets' wires somewhere in that span, so none is free over all of
        it. See ``release_01.rst``, section 7
+   * - SO22
+     - bcenc_top
+     - 5ef679b, on REL5's top in REL5's clone
+     - every check, ``--record``, -j 8, from ``make -j3 -k signoff``
+       (about 4,400 s)
+     - Fail on routing alone, mutants open: 27 checks pass, slack (setup
+       +6.5 ps SS; hold +2.0 ps FF, +8.1 ps TT, +11.8 ps SS, func and
+       shift), clocks (port skew 34.5 ps at SS, clock-pin slew 48.5 ps
+       at TT), LVS, parasitics, electrical, DRC on 638 of 3,186 windows
+       (0 markers), IR 1.26% VDD and 1.36% VSS, power 400.49 mW. Routing:
+       the one M2 spacing marker of REL5's repair stage
+       (``gen_node[2].u_merge/net3540`` beside slice 4 at 206.921,
+       324.657 um). ``runs/signoff.csv`` now holds these figures
+   * - FT6, SF8, X8, M8
+     - both
+     - 5ef679b, on REL5's slice and top
+     - ``make -j2 -k flat-timing xprop scan-flush measure``
+     - Pass: flat timing setup +6.5 ps (func, SS), hold +5.9 ps at SS and
+       +2.0 ps at FF in func and shift (about 320 s and 7.0 to 7.5 GB a
+       run); scan flush 4 chains and 11,555 registers in the slice, 36
+       chains and 101,512 registers at the top; reset run 0 unknown port
+       samples in 50 cycles; layout figures of both levels pass (top SLVT
+       308 of 38,769 cells, channels 11.826 um)
+   * - E8a, E8b
+     - bcenc_top_eco
+     - 91cd39b and bcd2690, on REL5's top
+     - ``make top-eco``
+     - Stopped in setup repair after 138 s and 146 s, on RSZ-0074 at
+       ``u_ingress_dealer/accept``, whose route rebuilt from the base's
+       guides reached one of its three loads. The global route of bcd2690
+       routed no net, since every signal net still had its wires
+   * - E8c
+     - bcenc_top_eco
+     - 4beb854, on REL5's top
+     - ``make top-eco``, beside SO22
+     - Repair passed: setup +18.8 ps on the port paths at the late
+       budgets, +6.5 ps on every endpoint, hold +2.0 ps at FF. Stopped by
+       the kernel for memory at 04:11 UTC (18.9 GB) in its detailed
+       route's first pass, while SO22's routing check and its own process
+       held about 21 GB
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
