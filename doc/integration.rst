@@ -308,8 +308,11 @@ layout of run T12 (run V5), and the late change's on the layout of run E7
 =============
 
 The top is not signed off; the slice is (SIGNOFF PASS, run SO11 on the
-layout of run S4c). The top's sign-off on the layout of run T12 (run SO17)
-passes every check but mutants, among them setup (+18.7 ps) and hold
+layout of run S4c). The top that the committed flow builds from an empty
+build (release run REL5) passes every sign-off check but routing and
+mutants (run SO22): setup +6.5 ps and hold +2.0 ps, with one M2 spacing
+marker beside slice 4 (section 3). The top's sign-off on the earlier
+layout of run T12 (run SO17) passes every check but mutants, among them setup (+18.7 ps) and hold
 (+3.0 ps) in both modes at every corner, clocks (port skew 31.7 ps,
 clock-pin slew 37.9 ps), routing, LVS, parasitics, electrical, DRC on 638
 sampled windows and IR drop (1.26% on VDD, 1.36% on VSS). Flat timing of
@@ -344,9 +347,14 @@ Rebuild of T12     T12 was placed with an earlier slice's slow view and
                    (setup +6.5 ps, hold +2.0 ps), with one M2 marker
                    that the repair stage's route left at slice 4's edge
                    (``runs/release_01.rst``)
+Top routing        REL5's top fails sign-off's routing check on that
+                   marker (SO22); the M3 track 27 nm outside each slice's
+                   west edge takes no legal M2-M3 via, and a floorplan
+                   that keeps it free has not been built
 Release run        a ``make signoff`` from an empty build takes about
                    eight hours and more, longer than the build machine
-                   is held; no top sign-off from a clean checkout exists
+                   is held; REL5's build, resumed in a second session,
+                   has the base top's sign-off (SO22) and own checks
 =================  ================================================================
 
 The IR figures of section 4 (1.24% on VDD, 1.34% on VSS) are those of run

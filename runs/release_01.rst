@@ -182,21 +182,24 @@ A release run therefore takes about eight hours on the earlier machine
 and about ten on this one, if its later steps are as much slower. The build machine is held for at
 most eight hours at a time and then replaced with an empty disk (REL4's
 build was gone when REL5 began), so a ``make signoff`` from an empty
-build does not finish on it at the pinned thread counts.
+build does not finish on it at the pinned thread counts. The disk is not
+always replaced: REL5's build was still there in the next session
+(section 7), but a run cannot rely on that.
 
 6 What is open
 ==============
 
-- No top sign-off, late change or own check of a clean build has
-  finished, so release 1.0 has no clean-checkout record of the top.
+- No ``make signoff`` of a clean checkout has finished in one run, so
+  release 1.0 has no single clean-checkout record of the top. REL5's
+  build, resumed in the next session (section 7), has the base top's
+  sign-off and own checks.
 - The repair stage's route of a clean build leaves one M2 spacing marker
-  at slice 4's edge. The stage moves on with a marker left. It should
-  instead route the nets at such a marker again, as the stage already
-  does before its route for the route stage's markers. Not yet changed
-  or tried.
-- REL5's top passes sign-off's slack check with setup +6.5 ps at SS,
-  against T12's +18.7 ps; its routing, DRC, LVS, clocks and IR checks
-  were not reached.
+  beside slice 4's west edge, and the base top's sign-off fails on it
+  (SO22). The cause and the fix, which has not been built, are in section
+  7.
+- The late change on REL5's top (E8) routes clean and keeps the clock
+  tree, but misses setup by 24.7 ps and hold by 5.0 ps at sign-off
+  (SO23, slack alone); see section 7.
 
 7 REL5 resumed (commits 91cd39b to 4beb854)
 ==========================================
@@ -259,4 +262,40 @@ Runs
   base's own checks were run by ``make -j2 -k flat-timing xprop scan-flush
   measure`` and the late change by ``make -k top-eco``, beside the base's
   sign-off.
+- The base top's sign-off (run SO22, ``--record``, from about 03:56 to
+  05:09 UTC): SIGNOFF FAIL, on routing alone, with mutants open and 27
+  checks passing. Slack: setup +6.5 ps at SS, hold +2.0 ps at FF, +8.1 ps
+  at TT and +11.8 ps at SS, in func and shift. Clocks: port skew 34.5 ps
+  at SS against 47.2 ps, clock-pin slew 48.5 ps at TT against 60 ps. LVS,
+  parasitics, electrical, gate-level simulation, IR (1.26% on VDD, 1.36%
+  on VSS) and DRC (0 markers on 638 of 3,186 windows, 4,379 s) pass.
+  Routing: "rules/Metal_Spacing/M2: 1", the marker above. Mutants: 23 of
+  30, the same seven survivors. Power 400.49 mW.
+- The base's own checks (03:50 to 04:07 UTC): flat timing passes, setup
+  +6.5 ps at SS, hold +5.9 ps at SS and +2.0 ps at FF in func and shift
+  (run FT6, about 320 s and 7.0 to 7.5 GB a run); the scan flush passes
+  in the slice (4 chains, 11,555 registers) and at the top (36 chains,
+  101,512 registers, SF8); the reset run reads no unknown port sample in
+  50 cycles (X8); the layout figures of both levels pass (M8: top SLVT
+  308 of 38,769 cells, channels 11.826 um).
+- The late change at 4beb854 (run E8c, from 04:04 UTC) repaired the port
+  paths to +18.8 ps of setup at the late budgets (+6.5 ps on every
+  endpoint, hold +2.0 ps at FF) and was stopped by the kernel for memory
+  at 04:11 UTC in its detailed route's first pass (18.9 GB), while SO22's
+  routing check and its own process held about 21 GB. It was started
+  again at 05:05 UTC (run E8), after SO22.
+- E8 (05:05 to 07:04 UTC, 7,100 s, 26.1 GB): the same repair, then a
+  detailed route of every signal net to 0 markers in seven passes (17,590,
+  1,913, 1,275, 39, 6, 5, 5, 0). By its own extraction it misses: setup
+  -14.1 ps at SS, hold -1.5 ps at FF. Cell count 174 of 38,769 (0.45%),
+  clock trees equal (1,638 nets, 1,636 cells, 12,358 connections)
+  (EC8). Sign-off on lock, frozen, slack and clocks alone (SO23): frozen
+  and clocks pass, slack fails with setup -24.7 ps at SS (ingress data
+  into the dealer), hold -1.3 ps at FF in func (ingress tag into the
+  dealer) and -5.0 ps at FF in shift (``scan_in[26]`` into slice 6). Its
+  setup report times the ingress ports from a reference register clocked
+  at 980.1 ps at SS, where the late change's session took one at 912.3
+  ps; the difference is not yet explained. The late change's full
+  sign-off, flat timing, scan flush and reset run on E8 were not run
+  before the end of the session.
 

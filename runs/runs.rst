@@ -912,6 +912,12 @@ The function runs of the sign-off command are listed below.
        under a CPU limit of 20 s at both settings, and the tool printed
        "survivors were not tried for differences that no output uses:
        the design is too large". A longer patience does not decide them
+   * - C21
+     - both
+     - 9f24e69
+     - ``.ci/run`` on a clean clone with an empty HOME, at low priority
+       beside the late change E8's detailed route
+     - Pass in 2,497 s
    * - MK1
      - bcenc_top
      - a27d0be and 59b2c11, on REL5's repair stage (its ``8_eco.odb``)
@@ -976,6 +982,36 @@ The function runs of the sign-off command are listed below.
        the kernel for memory at 04:11 UTC (18.9 GB) in its detailed
        route's first pass, while SO22's routing check and its own process
        held about 21 GB
+   * - E8
+     - bcenc_top_eco
+     - 4beb854, on REL5's top
+     - ``make -k top-eco`` (7,100 s, 26.1 GB), after SO22
+     - Routed to 0 markers in seven passes (17,590, 1,913, 1,275, 39, 6,
+       5, 5, 0), every net wired. By its own extraction: setup -14.1 ps
+       at SS (TNS -16.5 ps), hold -1.5 ps at FF, +10.9 ps at SS; before
+       routing the port paths read +18.8 ps
+   * - EC8
+     - bcenc_top_eco
+     - 4beb854, on E8 and REL5's top
+     - ``make -j3 -k top-eco-count top-eco-clocks top-eco-equiv``
+     - Cell count: 174 of 38,769 cells changed (4 added, 3 removed, 13
+       resized, 154 moved; 0.45%, limit 4%). Clock trees equal: 1,638
+       nets, 1,636 cells, 12,358 connections, no difference. The equivalence proof was still running at the end of the session
+   * - SO23
+     - bcenc_top_eco
+     - 4beb854, on E8
+     - lock, frozen, slack and clocks alone (``--only``, -j 8, own
+       ``--out``)
+     - Fail on slack: setup -24.7 ps at SS (``ingress_data[102]`` into the
+       dealer's ``bus_data[102]_reg``, 3 endpoints), hold -1.3 ps at FF
+       in func (``ingress_tag[7]`` into ``bus_tag[7]_reg``, 3 endpoints)
+       and -5.0 ps at FF in shift (``scan_in[26]`` into slice 6's
+       ``scan_in[2]``, 4 endpoints). Lock, frozen (4 of 4) and clocks (13
+       of 13) pass. The setup report times the ingress ports from a
+       reference register clocked at 980.1 ps at SS
+       (``gen_node[0].u_merge/...high_entry[56]_reg``), where the late
+       change's session took one at 912.3 ps; not yet explained. The
+       other checks were not run before the end of the session
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,

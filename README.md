@@ -18,7 +18,8 @@ layout of run S4c (run SO11, commit 11dc592), at the release bars too
 (run SO21), and again from an empty build, where the flow rebuilt S4c
 byte for byte (release runs REL4, commit 5a9cc24, and REL5, commit
 b747650). The top that the committed flow builds from an empty build is
-that of release run REL5 (flow of commit b747650, unchanged to 5ef679b).
+that of release run REL5 (commit b747650, whose stages of both levels
+later commits leave unchanged).
 Its sign-off (run SO22) fails on routing alone, with mutants open: 27
 checks pass, setup +6.5 ps and hold +2.0 ps in both modes at every
 corner, clocks, LVS, parasitics, electrical, DRC and IR among them, and
@@ -39,8 +40,11 @@ change ran as an ECO on the routed top of T12 (run E7, commit e1551ad):
 points are proven equivalent, every net is routed, and its sign-off (run
 SO20) passes setup (+15.3 ps at SS) and hold (+2.3 ps at FF) at the late
 budgets; like the base, it is OPEN on mutants alone. On REL5's top the
-late change first stopped in setup repair (RSZ-0074, runs E8a and E8b),
-which commit 4beb854 fixes.
+late change first stopped in setup repair (RSZ-0074, runs E8a and E8b).
+With commit 4beb854 it runs through (run E8): routed to 0 markers, 0.45%
+of cells changed, clock tree equal to the base's (EC8), but sign-off's
+slack check fails at the late budgets, setup -24.7 ps at SS and hold -5.0
+ps at FF (run SO23, slack and a few checks alone).
 What is open is listed in `signoff/pending` and below.
 
 ## Targets and results
@@ -73,9 +77,9 @@ layout of T12. Runs are recorded in `runs/`.
 | Top die area (bounding box)              | at most 315,000 um2  | 314,476 um2 (539.1 x 583.3 um) | T7, SO8 |
 | Late budgets on the routed base          | 490 ps / 450 ps      | -27.6 ps (ingress_valid into the dealer), -35.8 ps (egress port clock-gate enable), ingress_ready +1.5 ps at SS; the late change repairs these paths | LB5 |
 | Flat timing, both netlists               | 943 ps               | setup +6.5 ps SS; hold +5.9 ps SS, +2.0 ps FF in func and shift, on REL5 (T12 and S4c: +22.5, +8.4, +3.0 ps) | FT6 (FT5) |
-| Late change: setup and hold at 490 / 450 ps | 943 ps            | setup +15.3 ps SS (`ingress_data[76]` into the dealer), TNS 0; hold +2.3 ps FF, +11.9 ps SS | SO20 |
-| Late change: cells changed               | at most 4%           | 171 of 38,720 (0.44%)         | EC7     |
-| Late change: clock tree                  | unchanged            | no difference in 1,637 cells and 12,360 connections | EC7 |
+| Late change: setup and hold at 490 / 450 ps | 943 ps            | on T12: setup +15.3 ps SS (`ingress_data[76]` into the dealer), TNS 0; hold +2.3 ps FF, +11.9 ps SS. On REL5: setup -24.7 ps SS, hold -1.3 ps FF (func), -5.0 ps FF (shift) | SO20; SO23 |
+| Late change: cells changed               | at most 4%           | 171 of 38,720 (0.44%) on T12; 174 of 38,769 (0.45%) on REL5 | EC7, EC8 |
+| Late change: clock tree                  | unchanged            | no difference in 1,637 cells and 12,360 connections (T12), 1,636 and 12,358 (REL5) | EC7, EC8 |
 | Late change: flat timing                 | 943 ps               | setup +3.6 ps SS; hold +9.1 ps SS, +2.3 ps FF in func and shift | FTE3 |
 | Scan flush of the routed netlists        | every chain          | 36 chains, 101,512 registers, pass (top of REL5 and of T12; late change E7) | SF8, SF6, SF7 |
 | Four-state reset run, routed netlists    | no unknown output    | pass (top of REL5 and of T12; late change E7) | X8, X6, X7 |
@@ -144,6 +148,12 @@ Open, with every miss also in `signoff/pending`:
   change repairs: on E7 sign-off reads +15.3 ps (SO20). On REL5's base the
   late change's session reads -59.6 ps before its repair and +18.8 ps on
   the port paths after it (E8c).
+- Late change on the committed flow's top (E8, SO23): setup -24.7 ps at
+  SS from the ingress ports into the dealer, hold -1.3 ps at FF (func)
+  and -5.0 ps at FF (shift, `scan_in[26]` into slice 6). Sign-off times
+  the ingress ports from a reference register clocked 67.8 ps later at SS
+  than the one the late change repaired against; not yet explained. Its
+  full sign-off, flat timing, scan flush and reset run were not run.
 - Top mutants: 23 of 30 over all modules against 26; the seven survivors
   change no port in any sequence found (runs SO8, SO15, SO17, F11, F12,
   SO22). The late change keeps the base's RTL and its score (SO20).
@@ -158,7 +168,7 @@ Open, with every miss also in `signoff/pending`:
   sign-off (SO22) and own checks (FT6, SF8, X8, M8) ran on it (commits
   91cd39b to 5ef679b, whose flow equals b747650's). The late change on it
   stopped twice on RSZ-0074 and once on the machine's memory (E8a to
-  E8c); the fix is in 4beb854.
+  E8c), and ran through with 4beb854 (E8, above).
   Three earlier starts found three faults of the flow that only an empty
   build shows (REL1, REL2, PRE1), each fixed. T12 itself does not rebuild
   from the committed flow, since it was placed with an earlier slice's
