@@ -298,4 +298,7 @@ Runs
   ps; the difference is not yet explained. The late change's full
   sign-off, flat timing, scan flush and reset run on E8 were not run
   before the end of the session.
+- Pictures, from ``make top-pictures`` on REL5's top (resized to 1,200
+  pixels): ``pictures/bcenc_top_route_REL5.png`` (final layout) and
+  ``pictures/bcenc_top_congestion_REL5.png`` (global route).
 

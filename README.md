@@ -9,7 +9,7 @@ Eight hardened encoder slices (`bcenc_slice`) sit under a top level
 (`bcenc_top`) that deals tiles round-robin, merges the encoded blocks and
 holds the AXI4-Lite registers.
 
-![Routed top, run T12](runs/pictures/bcenc_top_route_T12.png)
+![Routed top of release run REL5, the committed flow from an empty build](runs/pictures/bcenc_top_route_REL5.png)
 
 The block is not signed off at the top. Both levels run from RTL to GDS
 with the project's own flow, and the sign-off command has judged both in every
