@@ -288,8 +288,8 @@ Runs
   detailed route of every signal net to 0 markers in seven passes (17,590,
   1,913, 1,275, 39, 6, 5, 5, 0). By its own extraction it misses: setup
   -14.1 ps at SS, hold -1.5 ps at FF. Cell count 174 of 38,769 (0.45%),
-  clock trees equal (1,638 nets, 1,636 cells, 12,358 connections)
-  (EC8). Sign-off on lock, frozen, slack and clocks alone (SO23): frozen
+  clock trees equal (1,638 nets, 1,636 cells, 12,358 connections),
+  173,519 points proven equivalent (EC8). Sign-off on lock, frozen, slack and clocks alone (SO23): frozen
   and clocks pass, slack fails with setup -24.7 ps at SS (ingress data
   into the dealer), hold -1.3 ps at FF in func (ingress tag into the
   dealer) and -5.0 ps at FF in shift (``scan_in[26]`` into slice 6). Its

@@ -42,7 +42,8 @@ SO20) passes setup (+15.3 ps at SS) and hold (+2.3 ps at FF) at the late
 budgets; like the base, it is OPEN on mutants alone. On REL5's top the
 late change first stopped in setup repair (RSZ-0074, runs E8a and E8b).
 With commit 4beb854 it runs through (run E8): routed to 0 markers, 0.45%
-of cells changed, clock tree equal to the base's (EC8), but sign-off's
+of cells changed, clock tree equal to the base's, 173,519 points proven
+equivalent (EC8), but sign-off's
 slack check fails at the late budgets, setup -24.7 ps at SS and hold -5.0
 ps at FF (run SO23, slack and a few checks alone).
 What is open is listed in `signoff/pending` and below.
