@@ -996,8 +996,9 @@ The function runs of the sign-off command are listed below.
      - ``make -j3 -k top-eco-count top-eco-clocks top-eco-equiv``
      - Cell count: 174 of 38,769 cells changed (4 added, 3 removed, 13
        resized, 154 moved; 0.45%, limit 4%). Clock trees equal: 1,638
-       nets, 1,636 cells, 12,358 connections, no difference. 173,519 points proven equivalent between the base and
-       late-change netlists
+       nets, 1,636 cells, 12,358 connections, no difference. 173,519
+       points proven equivalent between the base and late-change
+       netlists (1,177 s)
    * - SO23
      - bcenc_top_eco
      - 4beb854, on E8
