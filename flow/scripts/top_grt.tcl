@@ -43,6 +43,74 @@ unset_case_analysis [get_ports {scan_enable scan_in*}]
 set test_mode_ports [get_ports -quiet test_mode]
 
 # ----------------------------------------------------------------------------
+# M3 tracks beside the slices' obstructions
+# ----------------------------------------------------------------------------
+# The slice's abstract obstructs M1 to M6 from its west edge to 2.16 um
+# short of its east edge. At every slice position the M3 track nearest
+# each vertical edge of that obstruction lies 27 nm outside it, and an
+# M2-M3 via on that track puts its M2 pad 13 nm from the M2 obstruction.
+# The detailed router left one such via as a spacing marker beside slice 4
+# (sign-off SO22 on release run REL5), and moving a slice by whole sites
+# gives 27 or 9 nm, so the track is closed on M3 instead: a routing
+# obstruction covers each M3 track whose centre lies outside a slice's M3
+# obstruction and within one M3 pitch of its vertical edge, from the
+# track's far wire edge to the obstruction, over the obstruction's height.
+proc block_slice_edge_tracks {} {
+  global slice_master
+  set block [ord::get_db_block]
+  set m3 [[ord::get_db_tech] findLayer M3]
+  set pitch [$m3 getPitch]
+  set half_width [expr {[$m3 getWidth] / 2}]
+  set tracks [[$block findTrackGrid $m3] getGridX]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne $slice_master} continue
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    foreach obs [$master getObstructions] {
+      if {[[$obs getTechLayer] getName] ne "M3"} continue
+      switch $orient {
+        R0 - MX {
+          set x_low  [expr {[$box xMin] + [$obs xMin]}]
+          set x_high [expr {[$box xMin] + [$obs xMax]}]
+        }
+        MY - R180 {
+          set x_low  [expr {[$box xMax] - [$obs xMax]}]
+          set x_high [expr {[$box xMax] - [$obs xMin]}]
+        }
+        default {
+          error "slice [$inst getName] has orientation $orient"
+        }
+      }
+      if {$orient in {R0 MY}} {
+        set y_low  [expr {[$box yMin] + [$obs yMin]}]
+        set y_high [expr {[$box yMin] + [$obs yMax]}]
+      } else {
+        set y_low  [expr {[$box yMax] - [$obs yMax]}]
+        set y_high [expr {[$box yMax] - [$obs yMin]}]
+      }
+      foreach x $tracks {
+        if {$x < $x_low && $x_low - $x < $pitch} {
+          odb::dbObstruction_create $block $m3 \
+            [expr {$x - $half_width}] $y_low $x_low $y_high
+          incr count
+        } elseif {$x > $x_high && $x - $x_high < $pitch} {
+          odb::dbObstruction_create $block $m3 \
+            $x_high $y_low [expr {$x + $half_width}] $y_high
+          incr count
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    error "no M3 track beside a slice's obstruction was found to close"
+  }
+  puts "M3 tracks closed beside the slices' obstructions: $count"
+}
+block_slice_edge_tracks
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
