@@ -220,6 +220,20 @@ set_routing_layers -signal $min_signal_layer-$max_routing_layer -clock $min_cloc
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Every signal net is routed again in full, and the clock nets keep their
+# wires (see eco_route.tcl). The signal nets lose their wires here, ahead of
+# the repair, and the global router routes them all: with the wires still
+# on, it routes no net, and the incremental route starts from routes rebuilt
+# from the base's route guides, on which the resizer builds its buffer
+# trees. On the base of release run REL5 the rebuilt route of
+# u_ingress_dealer/accept reached one of its three loads, and setup repair
+# stopped on it (RSZ-0074, "found route to 1 pins, expected 3"), a net that
+# no step of this session had changed. Routed afresh, the 38,117 signal
+# nets of that base took 28 s with no overflow (a trial on its database).
+source flow/scripts/eco_route.tcl
+note "signal nets routed again in full: [eco_unroute_signal_nets $block]"
+global_route -allow_congestion -congestion_report_file $report_dir/eco_base_congestion.rpt
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Scope of repair
@@ -342,47 +356,11 @@ foreach name $egress_names {
 note "port buffers moved to their pins: [dict size $port_cells]"
 
 # ----------------------------------------------------------------------------
-# Global route of the nets in the repair scope
-# ----------------------------------------------------------------------------
-# The nets on the port paths lose their wires and route guides, and the
-# global router routes them afresh, so that the resizer builds its buffer
-# trees on routes of the router's own: on the base of release run REL5 the
-# route of u_ingress_dealer/accept rebuilt from the base's guides reached
-# one of its three loads, and setup repair stopped on it (RSZ-0074). Every
-# other net keeps its wires and its extracted parasitics. When every signal
-# net was routed again (run E8), the new routes moved timing outside the
-# scope as well: the clock of slice 6 arrived 9.8 ps later at FF through
-# the coupling of its new neighbours, and scan_in[26] missed hold by 5.0 ps
-# at sign-off (SO23), where the base kept 4.0 ps. Held nets are marked do
-# not touch (above). Should the detailed router stop on a pin without an
-# access point, as it did when the top's repair stage took the wires off
-# the changed nets alone (run T8), eco_detailed_route frees that cell's
-# nets and routes again.
-source flow/scripts/eco_route.tcl
-set scope_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [dict exists $clock_nets_before [$net getName]]} continue
-  if {[$net isDoNotTouch]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  $net clearGuides
-  dict set scope_nets [$net getName] 1
-}
-note "nets of the repair scope routed again: [dict size $scope_nets]"
-global_route -allow_congestion -congestion_report_file $report_dir/eco_base_congestion.rpt
-global_route -start_incremental
-
-# ----------------------------------------------------------------------------
 # Parasitics for repair
 # ----------------------------------------------------------------------------
-# The nets of the repair scope take their parasitics from their new global
-# routes, and every other net keeps the base's extracted parasitics. On run
-# E8 the repair read the base's parasitics on the port paths too, and the
-# new routes then added 29% to 33% to the capacitance of the two long nets
-# of ingress_data[102] (net36 10.1 to 13.0 fF, u_ingress_dealer/net5569
-# 14.0 to 18.6 fF), which missed setup by 24.7 ps at sign-off (SO23) after
-# +16.5 ps in repair. Repair estimates the nets it changes.
+# Every net is estimated from the placement, and the base's extracted
+# parasitics then replace the estimates, except on the nets of the moved
+# ports, whose wires are gone. Repair estimates the nets it changes.
 proc spef_without {source target names} {
   set in [open $source]
   set out [open $target w]
@@ -415,14 +393,22 @@ proc spef_without {source target names} {
   return [dict size $dropped]
 }
 
+set moved_nets {}
+foreach name [dict keys $port_cells] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set moved_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
 source $platform_dir/setRC.tcl
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner {SS FF} {
-  set dropped [spef_without $base_dir/final_$corner.spef $eco_dir/base_$corner.spef $scope_nets]
+  set dropped [spef_without $base_dir/final_$corner.spef $eco_dir/base_$corner.spef $moved_nets]
   read_spef -corner $corner $eco_dir/base_$corner.spef
 }
-note "nets of the repair scope estimated from their global routes: $dropped of [dict size $scope_nets]"
-timing_summary "scope routed, pins moved"
+note "nets of the moved ports estimated from placement: $dropped of [dict size $moved_nets]"
+timing_summary "pins moved"
 
 # ----------------------------------------------------------------------------
 # Repair under the late budgets
@@ -435,11 +421,9 @@ timing_summary "after repair_design"
 # mean (at_mean_arrival). This session loads SS and FF together and chose
 # the register nearest the mean at both; a session with the slow corner
 # alone chooses the one nearest the slow mean, which may be clocked some
-# picoseconds apart (sign-off SO18 on run E6: 963.9 against 974.1 ps at SS).
-# Setup repair keeps the gap at SS as margin on top of its own, and hold
-# repair the gap at FF, so that a session with either corner alone sees
-# the margin too. On run E8 hold repair kept no gap, and ingress_tag[7]
-# missed hold at FF by 1.3 ps at sign-off (SO23).
+# picoseconds apart (sign-off SO18 on run E6: 963.9 against 974.1 ps at SS). Setup repair keeps
+# that gap as margin on top of its own, so that the slow corner alone sees
+# the margin too.
 proc reference_gap {clock corner} {
   set chosen {}
   foreach key [array names ::clock_arrival::chosen "$clock,*"] {
@@ -477,8 +461,6 @@ proc reference_gap {clock corner} {
   return [expr {abs([sta::time_sta_ui $best_time] - [sta::time_sta_ui $chosen_time])}]
 }
 set setup_margin [expr {10.0 + [reference_gap core_clk SS]}]
-set hold_margin [expr {$hold_margin + [reference_gap core_clk FF]}]
-note [format "hold margin of the port paths: %.1f ps" $hold_margin]
 note [format "setup margin of the port paths: %.1f ps" $setup_margin]
 # Pin swaps, cloning and buffer removal rewire pins of nets that may be
 # held, which stops the session (ODB-0372), so setup repair sizes and
@@ -564,7 +546,7 @@ note "nets to route again: [llength $rerouted]"
 # allowed and left to the detailed router.
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
-# The nets of the repair scope lost their wires before the repair (see above).
+# The signal nets lost their wires before the repair (see above).
 
 # ----------------------------------------------------------------------------
 # Clock network unchanged
