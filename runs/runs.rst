@@ -1011,9 +1011,58 @@ The function runs of the sign-off command are listed below.
        ``scan_in[2]``, 4 endpoints). Lock, frozen (4 of 4) and clocks (13
        of 13) pass. The setup report times the ingress ports from a
        reference register clocked at 980.1 ps at SS
-       (``gen_node[0].u_merge/...high_entry[56]_reg``), where the late
-       change's session took one at 912.3 ps; not yet explained. The
-       other checks were not run before the end of the session
+       (``gen_node[0].u_merge/...high_entry[56]_reg``), its late arrival
+       with the 5% derate (run D1). The other checks were not run before
+       the end of the session
+   * - D1
+     - bcenc_top_eco
+     - 4beb854, on E8 and REL5's top
+     - one OpenROAD session a corner and mode (4 threads), with our own
+       extracted SPEF, as sign-off loads one corner; the probe script was
+       not committed
+     - SO23's slacks reproduced: setup -24.7 ps at SS, hold -1.3 ps at FF
+       in func, -5.0 ps at FF in shift. The reference register sits at
+       921.6 ps midway between early and late (980.1 ps is its late
+       arrival); the late change's session took one at 912.3 ps. Causes:
+       the full reroute made two nets on the ``ingress_data[102]`` path
+       29% and 33% heavier than the base's parasitics that repair read;
+       slice 6's clock pin 9.8 ps later at FF (355.2 against 345.4 ps);
+       no FF margin for the reference register in hold repair. The base
+       of REL5 at the late budgets reads -69.8 ps at SS. See
+       ``top_eco_05.rst``
+   * - FTE8
+     - bcenc_top_eco
+     - 4beb854, on E8 in REL5's clone
+     - ``make -k flat-timing-eco FLAT_ECO_PREREQ=``
+     - Fail: func SS setup -8.4 ps at ``bus_data[102]_reg``, func FF hold
+       -0.1 ps, shift SS pass, shift FF hold -0.1 ps
+   * - E9p
+     - bcenc_top_eco
+     - 7dd5edd, on REL5's top
+     - the late change's session to the end of repair, stopped there
+       (probe, 4 threads)
+     - 2,072 nets of the repair scope unrouted and globally routed again,
+       37,716 nets held; margins 16.5 ps setup, 11.6 ps hold. After
+       repair: port paths +18.1 ps setup at SS, +11.6 ps hold at FF;
+       every endpoint +6.5 ps setup, +2.4 ps hold at FF. Not routed.
+       See ``top_eco_05.rst``
+   * - T13
+     - bcenc_top
+     - 647da24, on REL5's stages to the tree
+     - ``make top`` from global route; lost in the repair stage's route
+       when the session ended
+     - 16 M3 edge tracks closed. Global route +15.4 ps setup, +9.6 ps
+       hold after repair, no overflow (2,213 s). Detailed route 13,949
+       to 0 markers in eight passes (5,118 s, 25.8 GB). Repair stage:
+       hold -72.1 ps at FF before its last step, 3,313 hold buffers,
+       17,206 markers after its route's first pass. See
+       ``top_route_08.rst``
+   * - C22
+     - both
+     - 7dd5edd
+     - ``.ci/run`` on a clean clone with an empty HOME, at low priority
+       beside T13's detailed route
+     - Pass in 3,538 s
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
@@ -1022,5 +1071,5 @@ Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_ir_01.rst``, ``top_route_03.rst``, ``top_eco_01.rst``,
 ``slice_route_03.rst``, ``top_route_04.rst``, ``top_route_05.rst``,
 ``top_route_06.rst``, ``top_eco_02.rst``, ``top_route_07.rst``,
-``top_eco_03.rst``, ``top_eco_04.rst`` and ``release_01.rst`` in this
-folder.
+``top_eco_03.rst``, ``top_eco_04.rst``, ``top_eco_05.rst``,
+``top_route_08.rst`` and ``release_01.rst`` in this folder.
