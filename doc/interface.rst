@@ -373,6 +373,7 @@ port. Every tile not completed at the egress by edge P + 2, including a tile
 received in part, is discarded together with all of its blocks, and the copy
 engine must send such tiles again. The counters, PENDING and the core error
 flags read as 0 from the first read executed at edge P + 4 or later.
+Reads executed at edges P + 1 to P + 3 return the values of section 8.
 
 Let Q be the first edge at which the port is sampled high again. The logic
 runs from edge Q + 2, where the core copy of ENABLE, cleared by the reset,
@@ -387,6 +388,10 @@ stages and the leaf merge nodes that they exchange beats and credits with,
 and a beat or credit that a slice sends at its last active edge reaches them
 one edge later. Three cycles keep them in reset until that edge, so it is
 discarded. A shorter reset can leave part of a block in the merge tree.
+
+When both resets are asserted together, ``core_rst_n`` must be sampled high
+no earlier than the third ``core_clk`` edge after the edge at which
+``ctrl_rst_n`` was first sampled low.
 
 7.2 Control reset
 -----------------
@@ -411,17 +416,14 @@ presented in the first cycle after the reset is accepted at edge Q + 2.
 
 Both clocks must run during either reset. The effect of one reset on the
 other domain is given below. When both resets are asserted together, each
-domain follows its own rule. Because the control synchronizer counts slower
-edges, the core side can leave reset while ENABLE is still 1, and a tile can
-then start under the ENABLE rule of section 5.4 before CONTROL returns
-to 0.
+domain follows its own rule.
 
 =============== ==============================================================
 Reset           Effect on the other domain
 =============== ==============================================================
 core_rst_n only The AXI4-Lite slave keeps working. CONTROL and AXI_ERROR keep
                 their values. Reads of the counters, STATUS, LAST_EARLY and
-                LAST_MISSING return 0 during the reset.
+                LAST_MISSING return 0 from edge P + 4 (section 7.1).
 ctrl_rst_n only CONTROL becomes 0 with the timing of a write (section 5.4).
                 Tiles already started finish with the format they were
                 dealt, and every block in the block still comes out. Because
@@ -484,8 +486,11 @@ Ingress rate                                    1 beat per cycle, a tile per
                                                 free
 Slice rate                                      About one tile per 2,100
                                                 cycles per slice
-Egress rate                                     At most 1 block per 2 cycles,
-                                                from one slice or from all
+Egress rate                                     At most 1 block per 2 cycles
+                                                over time. Blocks stored
+                                                while ``egress_ready`` was
+                                                low can leave at consecutive
+                                                edges, up to four in a row
 =============================================== =============================
 
 With eight slices the sustained rate is about one tile per 262 cycles,

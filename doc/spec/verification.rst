@@ -501,8 +501,9 @@ survivors are listed below by their number in the draw.
      - A block that waited at the queue input opens a run of its own, so
        the run table fills sooner and stops the queue input while the
        egress drains. In the ``backpressure`` run slice 0 then frees a tile
-       buffer about 2,200 cycles later, but every block is correct, and the
-       datasheet does not bound when a buffer is freed.
+       buffer about 2,200 cycles later, and every block is correct. The
+       bench does not check the datasheet's bound on when a buffer is
+       freed, and no run has compared this mutant against it.
 
 Every survivor but mutant 108 was also run through the ten runs with the
 port activity recorded, and no port differed from the design as built.
