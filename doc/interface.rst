@@ -284,8 +284,10 @@ the following hold:
 * the slice that takes the next tile has a free tile buffer.
 
 Each slice holds two tile buffers. A buffer is freed when the slice has read
-the tile's level 0, so a slice can hold two tiles while it encodes the
-first.
+the tile's level 0, and no later than the egress transfer of that tile's
+level-0 block 63. A slice can hold up to five tiles that have not completed
+at the egress, and the block up to 4 x SLICE_COUNT + 1 (33 with eight
+slices).
 
 5.3 Egress
 ----------

@@ -1063,6 +1063,21 @@ The function runs of the sign-off command are listed below.
      - ``.ci/run`` on a clean clone with an empty HOME, at low priority
        beside T13's detailed route
      - Pass in 3,538 s
+   * - TF1
+     - bcenc_top
+     - 3c965c0
+     - tiles in flight: a Verilator harness around the RTL with SRAM and
+       clock-gate models of its own (not committed), tiles offered at full
+       rate, counting accepted tiles whose level-5 block has not left the
+       egress; 120k to 250k cycles a run
+     - ``egress_ready`` held low: 25, 22 and 19 tiles at 8, 7 and 6
+       slices (four on slice 0, three elsewhere). Random at 10% and 30%,
+       bursts of up to 20,000 shut cycles, level-5 blocks held 3,000 to
+       6,000 cycles, one slice held back: up to four on every slice, 32
+       in all at 8 slices, 28 at 7, 24 at 6. Random at 50% and 90% and
+       always ready: three a slice at most. No slice held five. The
+       bound derived in Top Level: Ingress, Egress and Registers, section
+       4.5, is 4 x SLICE_COUNT + 1
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,

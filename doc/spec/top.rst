@@ -250,6 +250,40 @@ low. It therefore shows the flag gated by a registered copy of that reset
 The data, level, block and tag outputs come straight from the port
 register, which holds its value until the transfer.
 
+4.5 Tiles in flight
+-------------------
+
+A core reset discards every tile that has not completed at the egress, so
+the copy engine keeps each such tile until its level-5 block has left. The
+places where one slice's blocks can wait between the tile buffer and the
+egress port are listed below.
+
+==============================  ======  ===========================================
+Place                           Blocks  Shared
+==============================  ======  ===========================================
+Block fetch                     2       no
+Encoder (its alpha path)        8       no
+``block_pack`` output register  1       no
+Output queue and its holding    129     no
+register
+Slice to leaf node link         4       no
+Each upper node link            2       with the other subtree of that node
+Egress entries, port register   4       with every slice
+==============================  ======  ===========================================
+
+A path from a slice three nodes deep holds 152 blocks, 144 of them its
+own. A tile buffer is freed when the fetch of the tile's level-0 block 63
+reads it, and a tile's fetch starts only after the last block of the tile
+before it has started. A slice's blocks leave in order. A fourth tile that
+has not completed therefore needs 65 blocks on the path (the oldest tile's
+level-5 block and the 64 level-0 blocks of the next), which every slice
+can have at once. A fifth needs 1 + 87 + 64 = 152, every place of the
+path with the oldest tile's level-5 block in the port register, which only
+one slice can have at a time. The block therefore holds at most
+4 x ``SLICE_COUNT`` + 1 tiles that have not completed at the egress.
+Simulation probes with ``egress_ready`` held low, random and in long bursts
+reached four on every slice and never five (run TF1).
+
 5. Control Registers
 ====================
 
