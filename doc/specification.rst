@@ -16,7 +16,7 @@ blocks of each tile to the copy engine. Colour is sRGB-encoded at the ports
 and is decoded to 16-bit linear values before filtering. Alpha is linear.
 
 The top deals whole tiles, in strict round-robin order, to ``SLICE_COUNT``
-encoder slices (planned 8, accepted 6 to 8). Each slice holds two tiles,
+encoder slices (planned 8, accepted 6 to 8). Each slice buffers two source tiles,
 builds the levels, encodes one block every 24 cycles and queues the finished
 blocks. The top merges the slices' blocks onto the egress link, tagged with
 level, block number and the tile's tag, and holds configuration, status and
