@@ -57,6 +57,53 @@ measure: $(MEASURE_PREREQ)
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Skew allowed between the clock pins, one corner a session
+# ----------------------------------------------------------------------------
+SKEW_OUT     := $(MEASURE_OUT)/clock_pin_skew
+SKEW_CORNERS := SS TT FF
+SKEW_ECO_DB  ?= $(BUILD)/bcenc_top_eco/final.odb
+
+# $(1) name, $(2) database, $(3) SDC, $(4) extra settings
+define clock_pin_skew
+	@mkdir -p $(SKEW_OUT)
+	@status=0; \
+	for corner in $(SKEW_CORNERS); do \
+	  env CORNER=$$corner SKEW_DB=$(2) SKEW_SDC=$(3) SKEW_REPORT=$(SKEW_OUT)/$(1)_$$corner.rpt $(4) \
+	    $(MEASURE_OPENROAD) -log $(SKEW_OUT)/$(1)_$$corner.log flow/scripts/clock_pin_skew.tcl > /dev/null || status=1; \
+	  grep -h -E '^(FIGURE|skew window|Error)' $(SKEW_OUT)/$(1)_$$corner.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "CLOCK PIN SKEW $(1) FAIL"; exit 1; fi; \
+	echo "CLOCK PIN SKEW $(1) PASS"
+endef
+
+.PHONY: clock-pin-skew clock-pin-skew-eco clock-pin-skew-selftest
+clock-pin-skew: $(MEASURE_PREREQ)
+	$(call clock_pin_skew,top,$(MEASURE_TOP_DB),flow/constraints/bcenc_top.func.sdc,$(SKEW_EXTRA))
+
+clock-pin-skew-eco: $(if $(MEASURE_PREREQ),top-eco)
+	$(call clock_pin_skew,top_eco,$(SKEW_ECO_DB),flow/constraints/bcenc_top_eco.func.sdc)
+
+# Each case must fail: a database without its parasitics, and ctrl_clk
+# moved 2 ps past the late end of the window that the run at FF reported.
+clock-pin-skew-selftest:
+	@mkdir -p $(SKEW_OUT)/selftest
+	@late=$$(awk '/^FIGURE FF_ctrl_clk_late/ {print $$3}' $(SKEW_OUT)/top_FF.log); \
+	if [ -z "$$late" ]; then echo "selftest: no FF window in $(SKEW_OUT)/top_FF.log"; exit 1; fi; \
+	cp $(MEASURE_TOP_DB) $(SKEW_OUT)/selftest/final.odb; \
+	if $(MAKE) --no-print-directory clock-pin-skew MEASURE_PREREQ= MEASURE_TOP_DB=$(SKEW_OUT)/selftest/final.odb \
+	  SKEW_OUT=$(SKEW_OUT)/selftest/no_spef > /dev/null 2>&1; then \
+	  echo "selftest no_spef: passed a bad input"; exit 1; fi; \
+	echo "selftest no_spef: failed as expected"; \
+	offset=$$(awk -v late=$$late 'BEGIN {print late + 2}'); \
+	if $(MAKE) --no-print-directory clock-pin-skew MEASURE_PREREQ= SKEW_CORNERS=FF \
+	  SKEW_OUT=$(SKEW_OUT)/selftest/late SKEW_EXTRA=SKEW_OFFSET=$$offset > /dev/null 2>&1; then \
+	  echo "selftest late: passed ctrl_clk $$offset ps late"; exit 1; fi; \
+	grep -q 'no skew window' $(SKEW_OUT)/selftest/late/top_FF.log || \
+	  { echo "selftest late: failed without 'no skew window'"; exit 1; }; \
+	echo "selftest late: failed as expected at $$offset ps"
+	@echo "CLOCK PIN SKEW SELFTEST PASS"
+
+# ----------------------------------------------------------------------------
 # Self-test on bad inputs
 # ----------------------------------------------------------------------------
 # Each check runs on an input with one planted fault and must fail with

@@ -19,12 +19,13 @@ signoff-top: top-final top-bumps signoff-slice
 signoff-top-eco: top-eco signoff-top
 	signoff run signoff/bcenc_top_eco.toml -j $(SIGNOFF_JOBS) --record
 
-# Flat timing, the four-state reset run, the scan flush and the physical
-# figures that the sign-off command does not measure, and the late
-# change's cell count, clock-tree comparison, equivalence proof, flat
-# timing, reset run and scan flush
-signoff-own: flat-timing xprop scan-flush measure \
-  top-eco-count top-eco-clocks top-eco-equiv flat-timing-eco xprop-eco scan-flush-top-eco
+# Flat timing, the four-state reset run, the scan flush, the physical
+# figures and the clock-pin skew window that the sign-off command does not
+# measure, and the late change's cell count, clock-tree comparison,
+# equivalence proof, flat timing, reset run, scan flush and skew window
+signoff-own: flat-timing xprop scan-flush measure clock-pin-skew \
+  top-eco-count top-eco-clocks top-eco-equiv flat-timing-eco xprop-eco scan-flush-top-eco \
+  clock-pin-skew-eco
 
 # Under `make signoff` the base's own checks wait for the late change. The
 # late change and then its sign-off are the longest chain after the base's
@@ -35,5 +36,5 @@ signoff-own: flat-timing xprop scan-flush measure \
 # sign-off and not beside the late change's 26 GB.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 flat-run-func_SS flat-run-func_FF flat-run-shift_SS flat-run-shift_FF \
-  scan-flush-slice scan-flush-top xprop measure: | top-eco
+  scan-flush-slice scan-flush-top xprop measure clock-pin-skew: | top-eco
 endif
