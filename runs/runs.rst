@@ -1078,6 +1078,12 @@ The function runs of the sign-off command are listed below.
        always ready: three a slice at most. No slice held five. The
        bound derived in Top Level: Ingress, Egress and Registers, section
        4.5, is 4 x SLICE_COUNT + 1
+   * - C23
+     - both
+     - afc3af8
+     - ``.ci/run`` on a clean clone with an empty HOME, at low priority
+       beside release run REL6's slice repair stage and top stages
+     - Pass in 1,397 s
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
