@@ -195,11 +195,11 @@ always replaced: REL5's build was still there in the next session
   sign-off and own checks.
 - The repair stage's route of a clean build leaves one M2 spacing marker
   beside slice 4's west edge, and the base top's sign-off fails on it
-  (SO22). The cause and the fix, which has not been built, are in section
-  7.
+  (SO22). The cause is in section 7; the fix ran in T13 only
+  (``top_route_08.rst``) and is kept outside the build.
 - The late change on REL5's top (E8) routes clean and keeps the clock
   tree, but misses setup by 24.7 ps and hold by 5.0 ps at sign-off
-  (SO23, slack alone); see section 7.
+  (SO23, slack alone); see section 7 and ``top_eco_05.rst``.
 
 7 REL5 resumed (commits 91cd39b to 4beb854)
 ==========================================
@@ -237,7 +237,8 @@ floorplan: keep that M3 track beside each slice's west edge free, with an
 M3 routing obstruction one track wide over the slice's height. Moving the
 slices does not help: a site is 54 nm, so a slice one or more sites away
 has its nearest M3 track 27 nm or 9 nm outside its edge. The obstruction
-changes the top from its floorplan on, and it has not been built.
+changes the top from its global route on. It was written as commit
+647da24 and run as T13 (``top_route_08.rst``).
 
 Runs
 ----
@@ -294,8 +295,9 @@ Runs
   into the dealer), hold -1.3 ps at FF in func (ingress tag into the
   dealer) and -5.0 ps at FF in shift (``scan_in[26]`` into slice 6). Its
   setup report times the ingress ports from a reference register clocked
-  at 980.1 ps at SS, where the late change's session took one at 912.3
-  ps; the difference is not yet explained. The late change's full
+  at 980.1 ps at SS, its late arrival with the 5% derate; midway it
+  arrives at 921.6 ps, and the late change's session took one at 912.3
+  ps (run D1, ``top_eco_05.rst``). The late change's full
   sign-off, flat timing, scan flush and reset run on E8 were not run
   before the end of the session.
 - Pictures, from ``make top-pictures`` on REL5's top (resized to 1,200
