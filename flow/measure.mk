@@ -70,7 +70,7 @@ define clock_pin_skew
 	for corner in $(SKEW_CORNERS); do \
 	  env CORNER=$$corner SKEW_DB=$(2) SKEW_SDC=$(3) SKEW_REPORT=$(SKEW_OUT)/$(1)_$$corner.rpt $(4) \
 	    $(MEASURE_OPENROAD) -log $(SKEW_OUT)/$(1)_$$corner.log flow/scripts/clock_pin_skew.tcl > /dev/null || status=1; \
-	  grep -h -E '^(FIGURE|skew window|Error)' $(SKEW_OUT)/$(1)_$$corner.log; \
+	  grep -h -E '^(FIGURE|skew window|SKEW-FAIL|Error)' $(SKEW_OUT)/$(1)_$$corner.log; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "CLOCK PIN SKEW $(1) FAIL"; exit 1; fi; \
 	echo "CLOCK PIN SKEW $(1) PASS"
@@ -93,12 +93,14 @@ clock-pin-skew-selftest:
 	if $(MAKE) --no-print-directory clock-pin-skew MEASURE_PREREQ= MEASURE_TOP_DB=$(SKEW_OUT)/selftest/final.odb \
 	  SKEW_OUT=$(SKEW_OUT)/selftest/no_spef > /dev/null 2>&1; then \
 	  echo "selftest no_spef: passed a bad input"; exit 1; fi; \
+	grep -q 'SKEW-FAIL missing input' $(SKEW_OUT)/selftest/no_spef/top_SS.log || \
+	  { echo "selftest no_spef: failed without 'missing input'"; exit 1; }; \
 	echo "selftest no_spef: failed as expected"; \
 	offset=$$(awk -v late=$$late 'BEGIN {print late + 2}'); \
 	if $(MAKE) --no-print-directory clock-pin-skew MEASURE_PREREQ= SKEW_CORNERS=FF \
 	  SKEW_OUT=$(SKEW_OUT)/selftest/late SKEW_EXTRA=SKEW_OFFSET=$$offset > /dev/null 2>&1; then \
 	  echo "selftest late: passed ctrl_clk $$offset ps late"; exit 1; fi; \
-	grep -q 'no skew window' $(SKEW_OUT)/selftest/late/top_FF.log || \
+	grep -q 'SKEW-FAIL no skew window' $(SKEW_OUT)/selftest/late/top_FF.log || \
 	  { echo "selftest late: failed without 'no skew window'"; exit 1; }; \
 	echo "selftest late: failed as expected at $$offset ps"
 	@echo "CLOCK PIN SKEW SELFTEST PASS"

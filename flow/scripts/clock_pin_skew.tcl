@@ -13,6 +13,11 @@ set spef     [file join [file dirname $database] final_$spef_corner.spef]
 set sdc_file $::env(SKEW_SDC)
 set report_path $::env(SKEW_REPORT)
 
+proc stop {message} {
+  puts "SKEW-FAIL $message"
+  exit 1
+}
+
 # Extra source latency of ctrl_clk in ps, used by the self-test to move
 # the pin outside the window that a run reported.
 set offset 0
@@ -22,7 +27,7 @@ if {[info exists ::env(SKEW_OFFSET)]} {
 
 foreach path [list $database $spef $sdc_file [slice_lib $corner]] {
   if {![file exists $path]} {
-    error "missing input $path"
+    stop "missing input $path"
   }
 }
 
@@ -59,7 +64,7 @@ foreach {direction from to} {core_to_ctrl core_clk ctrl_clk ctrl_to_core ctrl_cl
       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
     if {[llength $ends] == 0} {
       close $report
-      error "no $check path from $from to $to"
+      stop "no $check path from $from to $to"
     }
     set worst [lindex $ends 0]
     foreach end $ends {
@@ -97,6 +102,6 @@ foreach {direction from to} {core_to_ctrl core_clk ctrl_clk ctrl_to_core ctrl_cl
 close $report
 
 if {$late < 0 || $early < 0} {
-  error "no skew window at $corner: late [format %.1f $late] ps, early [format %.1f $early] ps (see $report_path)"
+  stop "no skew window at $corner: late [format %.1f $late] ps, early [format %.1f $early] ps (see $report_path)"
 }
 puts "skew window at $corner: ctrl_clk late [format %.1f $late] ps, early [format %.1f $early] ps"
