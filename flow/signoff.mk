@@ -27,14 +27,14 @@ signoff-own: flat-timing xprop scan-flush measure clock-pin-skew \
   top-eco-count top-eco-clocks top-eco-equiv flat-timing-eco xprop-eco scan-flush-top-eco \
   clock-pin-skew-eco
 
-# Under `make signoff` the base's own checks wait for the late change. The
-# late change and then its sign-off are the longest chain after the base's
-# final stage, but make gave both job slots to the slice's sign-off, its
-# scan flush and flat timing ahead of it (REL5, resumed at 91cd39b). So the
-# late change starts beside the slice's and the base's sign-off, and the own
-# checks, about 7 GB a flat timing run, run beside the late change's
-# sign-off and not beside the late change's 26 GB.
+# Under `make signoff` the late change waits for the base's sign-off and
+# the base's own checks wait for the late change. Beside the base's
+# sign-off, whose first checks hold about 33 GB, the late change's detailed
+# route was killed for memory twice (E8c, and REL6 at 21 GB). Once the late
+# change runs, the own checks, about 7 GB a flat timing run, take the
+# second job slot beside its 26 GB and its sign-off.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+$(ECO)/final.odb: | signoff-top
 flat-run-func_SS flat-run-func_FF flat-run-shift_SS flat-run-shift_FF \
   scan-flush-slice scan-flush-top xprop measure clock-pin-skew: | top-eco
 endif
