@@ -18,8 +18,10 @@ configuration and counters behind an AXI4-Lite slave.
 
 The late-change revision ``bcenc_top_eco`` keeps the cell name
 ``bcenc_top``, raises the ingress and egress budgets and moves the egress
-pins to the south edge. It has no layout yet. A measured figure names its run in the run table, and
-every other value is a design value of the flow's scripts and constraints.
+pins to the south edge. It is made by an ECO on the routed base top, and its
+layout, sign-off and views are those of the runs named in section 8. A
+measured figure names its run in the run table, and every other value is a
+design value of the flow's scripts and constraints.
 
 2. Ports, Clocks and Resets
 ===========================
@@ -50,17 +52,36 @@ scan_clk    ``core_clk``, ``ctrl_clk``   10 ns       rise 0, fall 5,000     shif
 
 Every clock carries 28 ps of setup and 8 ps of hold uncertainty, with 5%
 derates on cells and nets. ``ctrl_clk`` must be divided by two from the
-source of ``core_clk`` and rise with every second ``core_clk`` edge, because
-the paths between them are timed as single-cycle paths with no synchronizer,
-so any skew between the two ports comes out of those paths. On the routed
-top of run T4, ``core_clk`` reached its registers with 937.9 to 1,147.9 ps of
-latency at the slow corner (skew 209.9 ps, run M3). The tree of run T7 keeps
-the port registers within the 47.2 ps port-skew limit (run SO8). The two
-trees share no path inside the block, so the paths between them carry the
-full 5% derate on both latencies; ``ctrl_clk`` is delayed at its root so
-that its registers' clock arrives with that of the 119 ``core_clk``
-registers that exchange data with them (specification, top floorplan,
-section 6).
+source of ``core_clk`` and rise with every second ``core_clk`` edge,
+because the paths between them are single-cycle paths with no
+synchronizer. They carry ENABLE and FORMAT into the dealer, the error
+clears into the event counters and 115 counter bits into the read data.
+The two trees share no path inside the block, and ``ctrl_clk`` is delayed
+at its root so that its registers' clock arrives with that of the 119
+``core_clk`` registers that exchange data with them (specification, top
+floorplan, section 6).
+
+The slack of these paths sets the skew that the block allows between its
+two clock pins, given below for the committed flow's top (run CK1 on the
+top of release run REL6). Late means that a ``ctrl_clk`` edge reaches its
+pin after the coincident ``core_clk`` edge reaches its own. The late limit
+is the hold of the counters into the read data, and the early limit the
+hold of the error clears into the event counters.
+
+======  =========  ==========
+Corner  Late (ps)  Early (ps)
+======  =========  ==========
+SS      44.4       144.7
+TT      29.9       79.3
+FF      19.7       44.5
+======  =========  ==========
+
+The hand-off Liberty views hold no check between the two clock pins, so a
+chip timed with them passes any skew. The window is checked by timing the
+top's hand-off netlist with its SPEF flat in the chip's timing run, where
+the paths between the two clocks start and end at the chip's own clock
+arrivals on the pins, or by comparing those arrivals with the table.
+``make clock-pin-skew`` reports the window of a routed top.
 
 An external delay counts from the clock arrival at the block's register that
 lies nearest the mean arrival of its clock, not from the clock port. Every
@@ -81,7 +102,13 @@ Every data port in shift       scan_clk  3,000       3,000       6,972
 
 The port registers of ``ingress_ready`` and the egress outputs must meet the
 late-change budgets in the base layout already, because the late change keeps
-the base clock tree. No run has timed them at 490 ps and 450 ps yet.
+the base clock tree. On the committed flow's routed base at 490 ps and 450 ps
+(run LB6 on REL6), ``ingress_ready`` keeps +4.4 ps and the egress outputs
++148.7 ps at SS, and hold at FF passes (+5.9 ps). The inputs miss at SS, by
+69.8 ps from ``ingress_tag[14]`` into the dealer and by 39.7 ps from
+``egress_ready`` into the egress port clock-gate enable, so the base tree
+is not accepted at the late budgets. The late change repairs the paths
+from these pins and keeps the tree (section 8).
 
 Both resets are active low and asynchronous at the port. Each passes through
 a two-stage synchronizer that takes assertion and release at edges of its own
@@ -90,7 +117,11 @@ clock. The reset requirements are as follows.
 ==============  ========  =====================================  ==================
 Reset           Clock     Minimum length                         Port constraint
 ==============  ========  =====================================  ==================
-``core_rst_n``  core_clk  sampled low at 3 consecutive edges     943 ps, no hold
+``core_rst_n``  core_clk  sampled low at 3 consecutive edges;    943 ps, no hold
+                          with both resets, sampled high no
+                          earlier than the third ``core_clk``
+                          edge after the edge at which
+                          ``ctrl_rst_n`` was first sampled low
 ``ctrl_rst_n``  ctrl_clk  sampled low at 1 edge                  943 ps, no hold
 ==============  ========  =====================================  ==================
 
@@ -124,10 +155,9 @@ The slice's abstract obstructs M1 to M6 from its west edge to 157.086 um
 east of it (``write_abstract_lef -bloat_occupied_layers``). At the slices'
 placed x positions (35.856, 206.928 and 378.000 um) the M3 track nearest
 that edge lies 27 nm outside it, so an M2-M3 via on that track puts its M2
-pad 13 nm from the obstruction, which the router flags as M2 spacing. On
-the top of release run REL5 the repair stage's route left one such marker,
-at slice 4 (``runs/release_01.rst``, section 7). A floorplan that keeps
-that track free beside each slice's west edge has not been built.
+pad 13 nm from the obstruction, which the router flags as M2 spacing. The
+top that the committed flow builds keeps one such marker, at slice 4 (run
+SO22).
 
 The routed top of run T7 holds 6,085.4 um2 of the top's standard cells
 beside its eight slices (run SO8). A slice holds 9,294.4 um2 of standard
@@ -308,16 +338,16 @@ layout of run T12 (run V5), and the late change's on the layout of run E7
 =============
 
 The top is not signed off; the slice is (SIGNOFF PASS, run SO11 on the
-layout of run S4c). The top that the committed flow builds from an empty
-build (release run REL5) passes every sign-off check but routing and
-mutants (run SO22): setup +6.5 ps and hold +2.0 ps, with one M2 spacing
-marker beside slice 4 (section 3). The top's sign-off on the earlier
-layout of run T12 (run SO17) passes every check but mutants, among them setup (+18.7 ps) and hold
-(+3.0 ps) in both modes at every corner, clocks (port skew 31.7 ps,
-clock-pin slew 37.9 ps), routing, LVS, parasitics, electrical, DRC on 638
-sampled windows and IR drop (1.26% on VDD, 1.36% on VSS). Flat timing of
-T12 with its slices passes setup and hold in func and shift at SS and FF
-(run FT5). The open items are as follows.
+layout of run S4c, rebuilt byte for byte by release runs REL4 and REL5).
+The committed flow's stages are those of commit b747650 at both levels and
+of commit 4beb854 for the late change, and the top that they build from an
+empty build is that of release runs REL5 and REL6, which agree in every
+stage figure. Its sign-off (run SO22) passes
+every check but routing and mutants: setup +6.5 ps and hold +2.0 ps in both
+modes at every corner, clocks (port skew 34.5 ps, clock-pin slew 48.5 ps),
+LVS, parasitics, electrical, DRC on 638 sampled windows and IR drop (1.26%
+on VDD, 1.36% on VSS). Flat timing with the slices passes in func and
+shift at SS and FF (run FT6). The open items are as follows.
 
 =================  ================================================================
 Item               State
@@ -328,33 +358,20 @@ Slice views        The slices' views carry the late clock-to-output only,
                    does, 31 to 82 ps at FF (trial T10) and up to 143 ps at
                    SS (on T9's route); the top's repair stage takes the
                    difference from flat timing as hold margin
-Late budgets       On the routed base of T12 at 490 and 450 ps: -27.6 ps
-                   from ``ingress_valid`` into the dealer and -35.8 ps at
-                   the egress port clock-gate enable, ``ingress_ready``
-                   +1.5 ps (LB5); the late change repairs these paths
-                   (E7, +15.3 ps at sign-off, SO20)
-Late change        Run E7 on T12 passes every sign-off check but mutants
-                   (run SO20): setup +15.3 ps at SS and hold +2.3 ps at FF
-                   at the late budgets; 0.44% of cells changed, clock tree
-                   equal to the base, netlists proven equivalent (EC7);
-                   flat timing passes (FTE3); its one open check is
-                   mutants, as the base's
+Top routing        One M2 spacing marker at slice 4's west edge (SO22,
+                   section 3)
+Late budgets       The routed base misses 490 and 450 ps at SS on its
+                   inputs, by 69.8 ps and 39.7 ps (run LB6, section 2)
+Late change        Run E8 on REL5's top: 0.45% of cells changed, clock tree
+                   equal to the base, netlists proven equivalent (EC8),
+                   routed to no marker; sign-off's slack check fails at
+                   the late budgets, setup -24.7 ps at SS and hold -5.0 ps
+                   at FF (SO23), and its flat timing fails (FTE8)
 Top mutants        23 of 30 caught against 26, no port sequence shows the rest
-Rebuild of T12     T12 was placed with an earlier slice's slow view and
-                   does not rebuild byte for byte from the committed flow
-                   (run PRE1); release runs REL4 and REL5 rebuilt the
-                   slice as S4c; REL5 took the top to its final stage
-                   (setup +6.5 ps, hold +2.0 ps), with one M2 marker
-                   that the repair stage's route left at slice 4's edge
-                   (``runs/release_01.rst``)
-Top routing        REL5's top fails sign-off's routing check on that
-                   marker (SO22); the M3 track 27 nm outside each slice's
-                   west edge takes no legal M2-M3 via, and a floorplan
-                   that keeps it free has not been built
-Release run        a ``make signoff`` from an empty build takes about
-                   eight hours and more, longer than the build machine
-                   is held; REL5's build, resumed in a second session,
-                   has the base top's sign-off (SO22) and own checks
+Hand-off views     Built and read back for the tops of T12 and E7 (V5, V7),
+                   not yet for the committed flow's tops
+Release run        A ``make signoff`` from an empty build takes about ten
+                   hours, longer than the build machine is held
 =================  ================================================================
 
 The IR figures of section 4 (1.24% on VDD, 1.34% on VSS) are those of run

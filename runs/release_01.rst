@@ -202,7 +202,7 @@ always replaced: REL5's build was still there in the next session
   (SO23, slack alone); see section 7 and ``top_eco_05.rst``.
 
 7 REL5 resumed (commits 91cd39b to 4beb854)
-==========================================
+===========================================
 
 At the start of the next session (01:56 UTC) the machine was the same one,
 and REL5's clone and its build folder were still there. Everything below
@@ -303,4 +303,94 @@ Runs
 - Pictures, from ``make top-pictures`` on REL5's top (resized to 1,200
   pixels): ``pictures/bcenc_top_route_REL5.png`` (final layout) and
   ``pictures/bcenc_top_congestion_REL5.png`` (global route).
+
+8 Run REL6 (commit 99b2cde)
+===========================
+
+Commit 99b2cde takes the two stage changes that no run had judged to the
+end (647da24 and 7dd5edd) out of the build and keeps them as patches in
+``flow/trials/``. Its flow, RTL and sign-off configurations then equal
+those of 4beb854 (``git diff 4beb854 99b2cde`` lists only the two
+patches): the stages of both levels are b747650's, and the late change is
+that of run E8. REL6 checks that this flow rebuilds REL5's top from an
+empty build on a new machine.
+
+A clone of 3c965c0, one commit earlier, started ``make slice`` at 21:26
+UTC; the clone was moved to 99b2cde by ``git pull`` at 21:29, during the
+slice's placement and before any top stage, and ``make -j2 -k signoff``
+followed the slice. The lock folder lay beside the clone. Read from the
+stage logs, their ``.time`` files and ``make.log``.
+
+Slice
+-----
+
+- Synthesis 69 s, placement 343 s, tree 171 s, global route 228 s, route
+  2,475 s at 24.7 GB, repair stage 1,606 s at 25.1 GB, final 75 s; GDS at
+  22:53 UTC.
+- The SHA-256 of ``final.def`` is that of S4c, REL4 and REL5
+  (``14730053...65dee37``).
+- Sign-off (``--record``, to 23:07 UTC): SIGNOFF PASS, 28 passed, the
+  lock check among them (2 of 2); setup +27.0 ps, hold +6.6 ps, 48.7 mW.
+
+Top
+---
+
+- Slice views 24 to 28 s a corner, synthesis 12 s, floorplan 7 s, grid
+  235 s, placement 457 s, scan 39 s, tree 194 s.
+- Global route 1,366 s: +15.8 ps setup and +10.0 ps hold after repair,
+  TNS 0, 226,949 um2 at 73%, as in REL5.
+- Detailed route 3,458 s at 24.5 GB: 14,548, 1,647, 832, 22, 2, 2 and 0
+  markers, as in REL5.
+- Repair stage from 00:31 UTC: the flat hold list of 932 endpoints at FF,
+  hold -70.9 ps before its last step, 1,367 endpoints under their margin,
+  3,337 hold buffers, 4,571 cells new, resized or moved, 6,278 nets routed
+  again, all as in REL5. Its route of every signal net: 17,899, 2,740,
+  2,226 and 51 markers after the first four passes, then 1 in every later
+  pass, as in REL5; the stage took 4,576 s at 26.0 GB and ended at 01:58
+  UTC with the M2 marker at slice 4's west edge.
+- Final stage (71 s, GDS at 02:00 UTC): setup +6.5 ps (SS), hold +2.0 ps
+  (FF), TNS 0, 227,283 um2 at 73%, as in REL5.
+
+After the top
+-------------
+
+- The base top's sign-off (run SO24, ``--record``) and the late change
+  started at 02:00 UTC beside each other. The late change's detailed route
+  was killed by the kernel for memory at 02:11 UTC (21.2 GB, ``Error
+  137``), as E8c was beside SO22. Commit 6e70a43 makes the late change wait
+  for the base's sign-off under ``make signoff``.
+- SO24 at 02:36 UTC: every check run so far as in SO22: lock, size,
+  placement, structure, design, equiv, parasitics, electrical, slack (30
+  of 30), corners, grid, crossings, rtl, constrained, clocks, exceptions,
+  sdc, bench, macros, coverage, power, gatesim, LVS and IR pass; routing
+  is OPEN on the one M2 marker (``rules/Metal_Spacing/M2: 1`` at 206.921,
+  324.657 um), and mutants OPEN at 23 of 30. @DRC@
+- Run CK1, ``make clock-pin-skew`` on REL6's top: worst slack of the paths
+  between ``core_clk`` and ``ctrl_clk``, and the skew window that it
+  leaves, in ps.
+
+  ======  ===========  ===========  ===========  ===========  ======  ======
+  Corner  Core to      Core to      Ctrl to      Ctrl to      Late    Early
+          ctrl setup   ctrl hold    core setup   core hold
+  ======  ===========  ===========  ===========  ===========  ======  ======
+  SS      315.1        44.4         348.9        144.7        44.4    144.7
+  TT      505.7        29.9         501.4        79.3         29.9    79.3
+  FF      614.2        19.7         588.5        44.5         19.7    44.5
+  ======  ===========  ===========  ===========  ===========  ======  ======
+
+  The late limit is ``u_event_counters/tiles_out[28]_reg`` into
+  ``u_control_regs/axi_rdata[28]_reg`` (32 endpoints), the early limit
+  ``u_control_regs/error_clear[1]_reg`` into the event counters'
+  ``clear_seen[1]_reg`` (6 endpoints). The same run on the routed
+  database before the repair stage, with that stage's extraction (CK0),
+  read 21.3 and 45.2 ps at FF. Its self-test failed as it must on a
+  database without SPEF and with ``ctrl_clk`` 23.3 ps late (``no skew
+  window at FF: late -2.0 ps``).
+- Run LB6, the late-change budgets on REL6's base (``late_budget_timing.tcl``
+  at SS and FF): at SS ingress inputs -69.8 ps (``ingress_tag[14]`` into
+  ``bus_tag[14]_reg``, 2 endpoints), ``ingress_ready`` +4.4 ps, egress
+  outputs +148.7 ps, ``egress_ready`` -39.7 ps at the port clock-gate
+  enable (9 endpoints); at FF every group passes, worst +5.9 ps.
+- The run was stopped at the end of the session, with the late change
+  not rebuilt and the own checks not run.
 

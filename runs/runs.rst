@@ -1084,6 +1084,50 @@ The function runs of the sign-off command are listed below.
      - ``.ci/run`` on a clean clone with an empty HOME, at low priority
        beside release run REL6's slice repair stage and top stages
      - Pass in 1,397 s
+   * - REL6
+     - both
+     - 3c965c0 then 99b2cde (from the slice's placement on), clean
+       clone, empty build, new machine
+     - ``make slice``, then ``make -j2 -k signoff``, started 21:26 UTC;
+       stopped at the end of the session
+     - Slice: ``final.def`` byte for byte that of S4c, REL4 and REL5;
+       sign-off SIGNOFF PASS, 28 checks with the lock compared. Top:
+       every stage figure as in REL5: global route +15.8 ps, +10.0 ps
+       (1,366 s); route 14,548 to 0 markers (3,458 s); repair stage
+       hold -70.9 ps, 3,337 hold buffers, its route 17,899 to 1 marker
+       (4,576 s, 26.0 GB); final setup +6.5 ps, hold +2.0 ps, 227,283
+       um2. The late change was killed for memory beside SO24 (21.2 GB,
+       Error 137); fixed in 6e70a43. See ``release_01.rst``, section 8
+   * - CK0
+     - bcenc_top
+     - afc3af8, on REL6's routed top before its repair stage
+     - ``make clock-pin-skew`` with the repair stage's extraction, and its
+       self-test
+     - ctrl_clk late 21.3 ps, early 45.2 ps at FF. Self-test: fails with
+       no SPEF and with ctrl_clk 23.3 ps late, as it must
+   * - CK1
+     - bcenc_top
+     - 6e70a43, on REL6's top
+     - ``make clock-pin-skew MEASURE_PREREQ=``
+     - Pass. ctrl_clk may arrive up to 44.4, 29.9 and 19.7 ps later and
+       144.7, 79.3 and 44.5 ps earlier than core_clk at SS, TT and FF.
+       Late limit: hold of ``tiles_out[28]`` into ``axi_rdata[28]``;
+       early limit: hold of ``error_clear[1]`` into the event counters
+   * - LB6
+     - bcenc_top
+     - 6e70a43, on REL6's top
+     - ``late_budget_timing.tcl`` at SS and FF
+     - Fail at SS: ingress inputs -69.8 ps (``ingress_tag[14]``, 2
+       endpoints), ``egress_ready`` -39.7 ps at the port clock-gate
+       enable (9 endpoints); ``ingress_ready`` +4.4 ps, egress outputs
+       +148.7 ps. FF passes, worst +5.9 ps
+   * - SO24
+     - bcenc_top
+     - 99b2cde, on REL6's top, from ``make -j2 -k signoff``
+     - every check, ``--record``, -j 8
+     - At the record: as SO22. 24 checks pass, slack among them (30 of
+       30); routing OPEN on the one M2 marker, mutants OPEN at 23 of 30.
+       @SO24@
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,

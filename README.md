@@ -17,8 +17,8 @@ the release bars in SO21), and the flow rebuilds S4c byte for byte from an
 empty build (release runs REL4 and REL5).
 
 The committed flow's stages are those of commit b747650 at both levels and
-of commit 4beb854 for the late change. Release run REL5 built that top from
-an empty build. Its sign-off (run SO22) fails on routing alone, with
+of commit 4beb854 for the late change. Release runs REL5 and REL6 built that top
+from an empty build, the same to every router marker and slack figure. Its sign-off (run SO22) fails on routing alone, with
 mutants open: setup +6.5 ps and hold +2.0 ps in both modes at every corner,
 and one M2 spacing marker that the repair stage's route leaves beside slice
 4. The late change on that top (run E8) routes to no marker with 0.45% of
@@ -53,7 +53,8 @@ made it. Runs are recorded in `runs/`.
 | Top slew, SS                             | 0.32 ns              | pass                          | SO22    |
 | Top power, workload at 943 ps            | reported             | 400.49 mW                     | SO22    |
 | Top die area (bounding box)              | at most 315,000 um2  | 314,476 um2 (539.1 x 583.3 um) | T7, SO8 |
-| Late budgets on the routed base          | 490 ps / 450 ps      | -69.8 ps at SS; the late change repairs the port paths | D1 |
+| Late budgets on the routed base          | 490 ps / 450 ps      | `ingress_ready` +4.4 ps, egress outputs +148.7 ps; inputs -69.8 ps (`ingress_tag[14]`), `egress_ready` -39.7 ps at SS; hold +5.9 ps FF | LB6 |
+| Skew allowed between the clock pins      | reported             | `ctrl_clk` late 19.7 ps, early 44.5 ps at FF (SS: 44.4, 144.7 ps) | CK1 |
 | Flat timing, both netlists               | 943 ps               | setup +6.5 ps SS; hold +5.9 ps SS, +2.0 ps FF in func and shift | FT6 |
 | Late change: setup and hold at 490 / 450 ps | 943 ps            | setup -24.7 ps SS, hold -1.3 ps FF (func), -5.0 ps FF (shift) | SO23 |
 | Late change: cells changed               | at most 4%           | 174 of 38,769 (0.45%)         | EC8     |
@@ -115,9 +116,9 @@ Open, with every miss also in `signoff/pending`:
   port paths). The late change's other sign-off checks, its scan flush and
   its reset run were not run on this top, and its flat timing fails
   (FTE8).
-- Late budgets on the base: the routed base misses 490 and 450 ps by
-  69.8 ps at SS (D1). The late change repairs the paths from the pins to
-  the port registers and keeps the clock tree.
+- Late budgets on the base (LB6): at SS the inputs miss 490 ps by 69.8
+  ps and `egress_ready` misses 450 ps by 39.7 ps, so the base tree is not
+  accepted at the late budgets; the late change repairs those paths.
 - Top mutants: 23 of 30 over all modules against 26; the seven survivors
   change no port in any sequence found (runs SO8, SO15, SO17, F11, F12,
   SO22). The late change keeps the base's RTL and its score.
@@ -125,7 +126,9 @@ Open, with every miss also in `signoff/pending`:
   of T12 and E7 (V5, V7), not from the committed flow's.
 - Release 1.0: no `make signoff` from a clean checkout has finished in
   one run. It takes about ten hours on the build machine, which is held
-  for at most eight (`runs/release_01.rst`, section 5).
+  for at most eight (`runs/release_01.rst`, sections 5 and 8). In REL6
+  the late change was killed for memory beside the base's sign-off; under
+  `make signoff` it now waits for that sign-off.
 
 ## Layout of the repository
 
