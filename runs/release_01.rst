@@ -359,12 +359,15 @@ After the top
   was killed by the kernel for memory at 02:11 UTC (21.2 GB, ``Error
   137``), as E8c was beside SO22. Commit 6e70a43 makes the late change wait
   for the base's sign-off under ``make signoff``.
-- SO24 at 02:36 UTC: every check run so far as in SO22: lock, size,
+- SO24: every check as in SO22: lock, size,
   placement, structure, design, equiv, parasitics, electrical, slack (30
   of 30), corners, grid, crossings, rtl, constrained, clocks, exceptions,
   sdc, bench, macros, coverage, power, gatesim, LVS and IR pass; routing
   is OPEN on the one M2 marker (``rules/Metal_Spacing/M2: 1`` at 206.921,
-  324.657 um), and mutants OPEN at 23 of 30. @DRC@
+  324.657 um), and mutants OPEN at 23 of 30. DRC then passed with no
+  marker on 638 of 3,186 windows (3,910 s), and the run ended at 03:05
+  UTC with SIGNOFF OPEN, 27 checks passing. ``runs/signoff.csv`` stayed
+  unchanged in the clone, so its figures equal SO22's.
 - Run CK1, ``make clock-pin-skew`` on REL6's top: worst slack of the paths
   between ``core_clk`` and ``ctrl_clk``, and the skew window that it
   leaves, in ps.
@@ -391,6 +394,6 @@ After the top
   ``bus_tag[14]_reg``, 2 endpoints), ``ingress_ready`` +4.4 ps, egress
   outputs +148.7 ps, ``egress_ready`` -39.7 ps at the port clock-gate
   enable (9 endpoints); at FF every group passes, worst +5.9 ps.
-- The run was stopped at the end of the session, with the late change
-  not rebuilt and the own checks not run.
+- ``make -j2 -k signoff`` then ended on the late change's failure; the
+  late change, its sign-off and the own checks were not run.
 

@@ -1125,9 +1125,18 @@ The function runs of the sign-off command are listed below.
      - bcenc_top
      - 99b2cde, on REL6's top, from ``make -j2 -k signoff``
      - every check, ``--record``, -j 8
-     - At the record: as SO22. 24 checks pass, slack among them (30 of
-       30); routing OPEN on the one M2 marker, mutants OPEN at 23 of 30.
-       @SO24@
+     - SIGNOFF OPEN, as SO22: 27 checks pass, slack among them (30 of
+       30), DRC with 0 markers on 638 of 3,186 windows (3,910 s), LVS, IR
+       and clocks; routing OPEN on the one M2 marker (on the pending
+       list), mutants OPEN at 23 of 30; power 400.49 mW.
+       ``runs/signoff.csv`` unchanged in the clone, so every recorded
+       figure equals SO22's
+   * - C24
+     - both
+     - c41686e
+     - ``.ci/run`` on a clean clone with an empty HOME, at low priority
+       beside SO24's DRC
+     - Pass in 1,594 s
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,

@@ -19,7 +19,8 @@ empty build (release runs REL4 and REL5).
 The committed flow's stages are those of commit b747650 at both levels and
 of commit 4beb854 for the late change. Release runs REL5 and REL6 built that top
 from an empty build, the same to every router marker and slack figure. Its sign-off (run SO22) fails on routing alone, with
-mutants open: setup +6.5 ps and hold +2.0 ps in both modes at every corner,
+mutants open (REL6's sign-off SO24 gives the same figures): setup +6.5 ps
+and hold +2.0 ps in both modes at every corner,
 and one M2 spacing marker that the repair stage's route leaves beside slice
 4. The late change on that top (run E8) routes to no marker with 0.45% of
 cells changed and the clock tree unchanged, but sign-off's slack check
