@@ -1176,6 +1176,12 @@ The function runs of the sign-off command are listed below.
      - No flavour meets the margin, the buffer is listed as left, and both
        conditions fail ("no driver swapped", "pins left over a limit"):
        the self-test fails on a stage that repairs nothing
+   * - C25
+     - both
+     - 08a4185
+     - ``.ci/run`` on a clean clone with an empty HOME, beside a build of
+       the top
+     - Pass in 3,045 s
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
