@@ -7,8 +7,10 @@
 # This stage times the routed late change on its extracted parasitics.
 # Where a pin is over its slew or capacitance limit and a buffer or an
 # inverter drives its net, the driver takes the first faster threshold
-# flavour (LVT, then SLVT) that brings every pin of the net within the
-# limit less a margin. A flavour keeps the cell's footprint and pins, as in
+# flavour (LVT, then SLVT) that leaves no pin of the net over a limit and
+# brings each pin that was over its slew limit within that limit less a
+# margin. Only Liberty's and the SDC's limits count: a pin without one, such
+# as an output port or a slice's input, is not judged on its slew. A flavour keeps the cell's footprint and pins, as in
 # the base's flavour stage (eco_vt.tcl), so every wire stays and no route
 # runs; the layout is extracted again. A pin that no flavour brings within
 # its limit, or whose net no buffer or inverter drives, is listed and
@@ -149,7 +151,7 @@ proc is_clock_net {net} {
   return 0
 }
 
-proc net_of {pin_name} {
+proc pin_object {pin_name} {
   set pin [get_pins -quiet $pin_name]
   if {[llength $pin] != 1} {
     set pin [get_ports -quiet $pin_name]
@@ -157,7 +159,16 @@ proc net_of {pin_name} {
   if {[llength $pin] != 1} {
     error "no single pin or port named $pin_name"
   }
-  return [get_nets -of_objects $pin]
+  return $pin
+}
+
+proc net_of {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 1} {
+    return [get_nets -of_objects $pin]
+  }
+  set port [pin_object $pin_name]
+  return [get_nets [get_full_name $port]]
 }
 
 proc driver_cell {net} {
@@ -209,6 +220,12 @@ proc net_over {net} {
   return $over
 }
 
+# Slew limit of each pin over it as routed
+set start_slew_limits [dict create]
+foreach item [violators max_slew] {
+  dict set start_slew_limits [lindex $item 0] [lindex $item 1]
+}
+
 set drivers {}
 set left {}
 foreach item $start_violators {
@@ -230,39 +247,43 @@ foreach item $start_violators {
 # ----------------------------------------------------------------------------
 # Flavours
 # ----------------------------------------------------------------------------
-# While flavours are tried, the slew limit of the whole design is tightened by
-# the margin below the lowest limit reported; it is set back to that limit
-# afterwards. Capacitance limits belong to each cell and are kept as they
-# are.
+# A flavour is taken when no pin of the net is over a limit and each pin of
+# the net that was over its slew limit as routed is at least the margin
+# below that limit. Capacitance limits belong to each cell and are kept as
+# they are.
+proc within_margin {net} {
+  global start_slew_limits limit_margin
+  if {[llength [net_over $net]] > 0} {
+    return 0
+  }
+  dict for {name limit} $start_slew_limits {
+    if {[net_of $name] ne $net} continue
+    set slew [get_property [pin_object $name] slew_max]
+    if {$slew > $limit * (1.0 - $limit_margin)} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set swapped {}
-if {[dict size $drivers] > 0} {
-  set slew_limits [lmap item [violators max_slew] {lindex $item 1}]
-  set slew_limit ""
-  if {[llength $slew_limits] > 0} {
-    set slew_limit [lindex [lsort -real $slew_limits] 0]
-    set_max_transition [expr {$slew_limit * (1.0 - $limit_margin)}] [current_design]
-  }
-  dict for {name net} $drivers {
-    set from [get_property [get_cells $name] ref_name]
-    set chosen ""
-    foreach master [faster_flavours $from] {
-      replace_cell $name $master
-      if {[llength [net_over $net]] == 0} {
-        set chosen $master
-        break
-      }
+dict for {name net} $drivers {
+  set from [get_property [get_cells $name] ref_name]
+  set chosen ""
+  foreach master [faster_flavours $from] {
+    replace_cell $name $master
+    if {[within_margin $net]} {
+      set chosen $master
+      break
     }
-    if {$chosen eq ""} {
-      replace_cell $name $from
-      lappend left "$name ($from): no faster flavour brings its net within the limits less the margin"
-      continue
-    }
-    dict set swapped $name [list $from $chosen]
-    note "$name: $from swapped to $chosen"
   }
-  if {$slew_limit ne ""} {
-    set_max_transition $slew_limit [current_design]
+  if {$chosen eq ""} {
+    replace_cell $name $from
+    lappend left "$name ($from): no faster flavour brings its net within the limits less the margin"
+    continue
   }
+  dict set swapped $name [list $from $chosen]
+  note "$name: $from swapped to $chosen"
 }
 note [format "drivers swapped: %d, with %.0f%% margin below the slew limit" [dict size $swapped] [expr {$limit_margin * 100}]]
 if {[dict size $swapped] > 0} {
