@@ -340,8 +340,8 @@ layout of run T12 (run V5), and the late change's on the layout of run E7
 The top is not signed off; the slice is (SIGNOFF PASS, run SO11 on the
 layout of run S4c, rebuilt byte for byte by release runs REL4 and REL5).
 The committed flow's stages are those of commit b747650 at both levels and
-of commit 4beb854 for the late change's ECO stage, which a slew stage now
-follows (no run has built the late change with it), and the top that they
+of commit 4beb854 for the late change's ECO stage, which the slew stage
+of commit 67e96b1 follows, and the top that they
 build from an
 empty build is that of release runs REL5 and REL6, which agree in every
 stage figure. Its sign-off (run SO22) passes
@@ -369,12 +369,9 @@ Late change        Run E8 on REL5's top: 0.45% of cells changed, clock tree
                    routed to no marker; sign-off's slack check fails at
                    the late budgets, setup -24.7 ps at SS and hold -5.0 ps
                    at FF (SO23), and its flat timing fails (FTE8).
-                   ``make signoff`` on a clean checkout of commit
-                   a52d6eb failed its slew check on one pin,
-                   ``scan_out_port_buffer_9/Y``, 0.3315 ns against 0.32 ns
-                   at SS; the slew stage that now follows the route
-                   swaps such a driver to a faster flavour (self-test
-                   ES1), not yet run on the late change
+                   Built again with the slew stage (E10, ES4), the
+                   late change gives the same slack figures and passes
+                   the electrical check (SO25b)
 Top mutants        23 of 30 caught against 26, no port sequence shows the rest
 Hand-off views     Built and read back for the tops of T12 and E7 (V5, V7),
                    not yet for the committed flow's tops

@@ -1182,6 +1182,76 @@ The function runs of the sign-off command are listed below.
      - ``.ci/run`` on a clean clone with an empty HOME, beside a build of
        the top
      - Pass in 3,045 s
+   * - ES2
+     - bcenc_top
+     - 223fb2d, on the base top's route before its repair stage, from the
+       build of ES1 (``8_route.odb``, ``8_eco_before.spef``)
+     - the slew stage with the base's func SDC, 4 threads
+     - 0 pins over a slew or capacitance limit, nothing swapped; 51 s,
+       1.6 GB peak
+   * - E10
+     - bcenc_top_eco
+     - 08a4185, on the base top of the build of ES1 (``final.def``
+       SHA-256 ``ab6ed91d…``)
+     - ``make top-eco``, 12 threads
+     - ECO stage 6,180 s, 26.8 GB peak: 38,114 signal nets routed again,
+       4 cells added, 13 resized, 154 moved, routed to 0 markers; its own
+       timing after extraction: setup -14.1 ps at SS, hold -1.5 ps at FF
+   * - ES3
+     - bcenc_top_eco
+     - 08a4185 (slew stage of 223fb2d), on E10's route
+     - the slew stage, within ``make top-eco``
+     - 1 pin over: ``scan_out_port_buffer_9/Y`` 331.5 ps against 320 ps;
+       nothing swapped, the buffer listed as left. Cause: while flavours
+       were tried, the stage set the margin's limit (288 ps) on the whole
+       design, so pins without a limit counted too, here the port
+       ``scan_out[9]``, about 1,000 ps at the end of a 484 um wire with
+       any flavour (read in a separate session on the same route: LVT
+       BUFx4 gives 220.8 ps at the buffer, 988 ps at the port)
+   * - ES1c
+     - bcenc_slice
+     - 67e96b1, on the slice of ES1
+     - ``make top-eco-slew-selftest``
+     - Pass, as ES1: 4 SE pins over (up to 336.2 ps), ``load_slew3095``
+       swapped to LVT, 0 pins over after extraction; 145 s
+   * - ES4
+     - bcenc_top_eco
+     - 67e96b1, on E10's route
+     - ``make top-eco`` (the slew stage and the GDS again)
+     - ``scan_out_port_buffer_9`` BUFx4 swapped from RVT to LVT; after
+       extraction 0 pins over a slew or capacitance limit; the stage's
+       own slacks unchanged (100 s, 2.1 GB peak). ``final.def`` SHA-256
+       ``7b242e3e…``
+   * - SO25
+     - bcenc_top_eco
+     - 67e96b1, on ES4's layout
+     - every check, -j 8, without ``--record``
+     - Every check ran (3,862 s, 18.2 GB peak). SIGNOFF FAIL:
+       26 checks pass, among them routing, DRC (638 of 3,186 windows),
+       LVS, IR, frozen, clocks and the slew items of electrical (worst
+       ``output282/A`` 0.3183 ns against 0.32 ns at SS); slack OPEN with
+       SO23's figures (setup -24.7 ps at SS, hold -1.3 ps and -5.0 ps at
+       FF), mutants OPEN (23 of 30). Electrical failed only on its
+       pending row, under which nothing failed any more (the row is
+       removed; ``--only electrical`` then passes, 13 of 13 items, run
+       SO25b). Levels failed because no sign-off of the slice had run
+       in this build (``make signoff`` runs it first), and record on
+       figures that follow from it or differ from those recorded: power
+       10.7 mW without the slices' power, setup -24.7 ps against +15.3
+       ps recorded, ECO cell share 0.459% against 0.442%
+   * - SO25b
+     - bcenc_top_eco
+     - 67e96b1 with the pending row ``bcenc_top_eco:electrical``
+       removed, on ES4's layout
+     - electrical alone (``--only``, -j 4, own ``--out``)
+     - Pass, 13 of 13 items: slew at every mode and corner 0 pins over,
+       worst ``output282/A`` 0.3183 ns at SS and ``wire10676/A`` 0.3133
+       ns at TT against 0.32 ns
+   * - C26
+     - both
+     - 67e96b1
+     - ``.ci/run`` on a clean clone with an empty HOME, beside SO25
+     - Pass in 1,522 s
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,

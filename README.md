@@ -17,17 +17,17 @@ the release bars in SO21), and the flow rebuilds S4c byte for byte from an
 empty build (release runs REL4 and REL5).
 
 The committed flow's stages are those of commit b747650 at both levels and
-of commit 4beb854 for the late change's ECO stage, which a slew stage now
-follows (`flow/scripts/eco_late_slew.tcl`; no run has yet built the late
-change with it). Release runs REL5 and REL6 built that top
+of commit 4beb854 for the late change's ECO stage, which the slew stage
+of commit 67e96b1 follows (`flow/scripts/eco_late_slew.tcl`). Release runs REL5 and REL6 built that top
 from an empty build, the same to every router marker and slack figure. Its sign-off (run SO22) fails on routing alone, with
 mutants open (REL6's sign-off SO24 gives the same figures): setup +6.5 ps
 and hold +2.0 ps in both modes at every corner,
 and one M2 spacing marker that the repair stage's route leaves beside slice
 4. The late change on that top (run E8) routes to no marker with 0.45% of
 cells changed and the clock tree unchanged, but sign-off's slack check
-fails at the late budgets (run SO23), and `make signoff` on a clean
-checkout of commit a52d6eb failed its slew check on one pin. Two stage changes aimed at these
+fails at the late budgets (run SO23; SO25 gives the same figures on the
+late change built with the slew stage, whose electrical check passes in SO25b). Two
+stage changes aimed at the slack
 misses, which no run has judged to the end, are kept outside the build in
 `flow/trials/`. What is open is listed in `signoff/pending` and below.
 
@@ -55,12 +55,13 @@ made it. Runs are recorded in `runs/`.
 | Top LVS                                  | clean                | pass                          | SO22    |
 | Top clocks: port skew, clock-pin slew    | 47.2 ps, 60 ps at TT | 34.5 ps, 48.5 ps              | SO22    |
 | Top slew, SS                             | 0.32 ns              | pass                          | SO22    |
+| Late change: slew, SS                    | 0.32 ns              | pass, worst 0.3183 ns (`output282/A`) | SO25b |
 | Top power, workload at 943 ps            | reported             | 400.49 mW                     | SO22    |
 | Top die area (bounding box)              | at most 315,000 um2  | 314,476 um2 (539.1 x 583.3 um) | T7, SO8 |
 | Late budgets on the routed base          | 490 ps / 450 ps      | `ingress_ready` +4.4 ps, egress outputs +148.7 ps; inputs -69.8 ps (`ingress_tag[14]`), `egress_ready` -39.7 ps at SS; hold +5.9 ps FF | LB6 |
 | Skew allowed between the clock pins      | reported             | `ctrl_clk` late 19.7 ps, early 44.5 ps at FF (SS: 44.4, 144.7 ps) | CK1 |
 | Flat timing, both netlists               | 943 ps               | setup +6.5 ps SS; hold +5.9 ps SS, +2.0 ps FF in func and shift | FT6 |
-| Late change: setup and hold at 490 / 450 ps | 943 ps            | setup -24.7 ps SS, hold -1.3 ps FF (func), -5.0 ps FF (shift) | SO23 |
+| Late change: setup and hold at 490 / 450 ps | 943 ps            | setup -24.7 ps SS, hold -1.3 ps FF (func), -5.0 ps FF (shift) | SO23, SO25 |
 | Late change: cells changed               | at most 4%           | 174 of 38,769 (0.45%)         | EC8     |
 | Late change: clock tree                  | unchanged            | no difference in 1,636 cells and 12,358 connections | EC8 |
 | Late change: flat timing                 | 943 ps               | setup -8.4 ps SS; hold -0.1 ps FF in func and shift | FTE8 |
@@ -117,17 +118,17 @@ Open, with every miss also in `signoff/pending`:
   `runs/top_eco_05.rst` (run D1). `flow/trials/eco_late_change_scope.patch`
   (commit 7dd5edd) routes only the repair scope's nets again; it has run
   to the end of repair alone (E9p: +18.1 ps setup and +11.6 ps hold on the
-  port paths). The late change's other sign-off checks, its scan flush and
-  its reset run were not run on this top, and its flat timing fails
-  (FTE8).
-- Late change's slew (`make signoff` on a clean checkout of commit
-  a52d6eb): `scan_out_port_buffer_9/Y` 0.3315 ns against 0.32 ns at SS in
-  func and shift. The late change routes every signal net again, this
-  scan output's among them, and its repair does not reach that net. The
-  slew stage now run after the late change's route gives the driver of a
-  net over a limit a faster flavour of the same footprint, keeping every
-  wire, and extracts again. Its self-test on the slice passes (run ES1);
-  no run has built the late change with it.
+  port paths). The late change built again with the slew stage (runs
+  E10, ES4) gives the same slack figures at sign-off (SO25, every check
+  run), where mutants stay open, electrical fails only on its former
+  pending row, under which nothing fails (removed since; SO25b passes),
+  and levels and record fail because no sign-off of the slice ran in
+  that build; the other 26 checks pass. Its scan flush and its reset run
+  were not run, and its flat timing fails (FTE8).
+- Slew stage self-test: the slice's case has no pin without a limit on
+  the repaired net, so it also passes the stage as it was before commit
+  67e96b1, which swapped nothing on the late change (ES3); the stage's
+  handling of such pins was seen only on the late change (ES4).
 - Late budgets on the base (LB6): at SS the inputs miss 490 ps by 69.8
   ps and `egress_ready` misses 450 ps by 39.7 ps, so the base tree is not
   accepted at the late budgets; the late change repairs those paths.
