@@ -1252,6 +1252,11 @@ The function runs of the sign-off command are listed below.
      - 67e96b1
      - ``.ci/run`` on a clean clone with an empty HOME, beside SO25
      - Pass in 1,522 s
+   * - C27
+     - both
+     - 4715711
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - Pass in 1,176 s
 
 Records of the runs that decided something are ``slice_place_01.rst``,
 ``top_place_01.rst``, ``top_place_02.rst``, ``mutants_01.rst``,
